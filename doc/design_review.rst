@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had only those two documents, and reviewed again later on the
+same terms. Each finding below was worked through as a concrete case. The
+specification (Hollandite-OLT specification) and the interface document
+(Hollandite-OLT interface) carry every fix. The last column names the run,
+assertion or check that covers the finding. Run names are those of the
+testbench (Hollandite-OLT verification).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With the interval at 61,380 and a tick every 1 ms, a millisecond holds
+       61,381 samples. The count tags sample 61,381 and the tick tags the next
+       valid sample two or three cycles later, so every snapshot loads twice
+       and six records hold one-sample sums.
+     - high
+     - An epoch ends at a tick or at the count, whichever comes first, and no
+       boundary is made within 1,400 cycles of the last one. A tick inside
+       that guard only restarts the count. Intervals below 1,400 are raised to
+       1,400.
+     - run ``ticks`` (ticks at -1, 0, +1 and +2 samples against the count and
+       inside the guard, records compared with the model, ``GUARD_TICKS``)
+   * - DR-2
+     - After reset every channel gate is closed. If the channel enable sat
+       behind it, the write that enables a channel would get no clock edge,
+       and a bus interface behind it would never answer.
+     - high
+     - The tile's registers and bus interface hang ahead of the channel gate
+       on their own gate, opened by the tile select. The enables themselves
+       live in the top.
+     - every run's first enable after reset; run ``idle`` for the power of
+       that branch
+   * - DR-3
+     - A channel disabled part-way through an epoch and enabled again would
+       report one sum over two occultations, which can pass 2^27.
+     - medium
+     - Enable and disable act only at a boundary. A starting channel begins
+       with cleared sums, the host's start values and fresh model words.
+     - run ``enable``
+   * - DR-4
+     - A register reset 5 ns after a request clears the held address and data,
+       and the core, which already has the request, writes 0 to address 0. In
+       the mirror case the core's reset clears the acknowledge and read data
+       after the port has seen the acknowledge.
+     - medium
+     - Held address, data and read data are never reset. Each side's
+       synchronizers of the other side's lines are cleared only by its own
+       reset, and the other side's reset state qualifies them. The port raises
+       a new request only after the core is idle. The interface document gives
+       the outcome of a request at either reset.
+     - runs ``reset_core`` and ``reset_reg`` (resets in mid-traffic and during
+       requests at several phases, with an access in the first cycle after)
+   * - DR-5
+     - At 2,750 x 1,960 um the south arm cannot hold a 100 um pin strip, three
+       520 um tiles and two channels, and a larger L puts the top below 52%.
+     - high
+     - A 40 um pin strip, 20 um channels, a box of about 2,720 x 1,943 um with
+       tiles of about 517 x 900 um. The outline follows from the arrangement.
+     - CI floorplan check (utilization, channel widths, pin sides); outline
+       frozen after the first full pass
+   * - DR-6
+     - Six unrotated SRAMs take 785 um of height in a block one tile high.
+       Default halos on every edge need 965 to 1,325 um.
+     - medium
+     - Back-to-back pairs with each pin edge facing a 25 um logic channel, and
+       halos on pin edges only.
+     - the top's first placement, its macro check and picture
+   * - DR-7
+     - About 2,600 flops per tile need clock, reset and scan-enable trees
+       under the fanout limit of 8, and scan adds more, so a tile sized at 58%
+       of its synthesized area ends near 70%.
+     - medium
+     - Size the first floorplan from the scanned synthesized area plus 15%,
+       and derive the outline again from the first full pass.
+     - the utilization script on the first full pass
+   * - DR-8
+     - At 4 or 5 tiles the L left too little height north of the band for the
+       785 um SRAM column.
+     - medium
+     - Drop E0 first and then W0, let the SRAM column bound the height, and
+       list a top utilization below 52% as a miss.
+     - the cell count at the first synthesis; a floorplan at the chosen count
+   * - DR-9
+     - The plan's text put the accumulators one edge later than its table.
+     - low
+     - Edges are counted from the port register (edge 1) to the accumulators
+       (edge 6).
+     - design assertions: the tag reaches the tile pins two edges after the
+       sample port, and the snapshot loads four edges after the tile pins
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-10
+     - A satellite's code phase at its first tag is arbitrary (chip 4,321.3,
+       say). With one set of generator start values per code, either the
+       replica starts 4,321 chips off, or the generators return to the start
+       chip's states at every rollover.
+     - high
+     - Each generator has two host-loaded states: its registers at the start
+       chip, used once at the start with the start chip and secondary
+       indices, and its registers at chip 0, used at every rollover.
+     - runs ``workload`` and ``two_channel`` (starts at arbitrary chips,
+       across rollovers, compared with the model)
+   * - DR-11
+     - A boundary made by the count one sample before a late tick loaded the
+       phase meant for the tick's sample one sample early, putting the code
+       1/6 chip and the lobe phases 90 degrees off for a whole epoch, with
+       nothing in the record to show it.
+     - high
+     - Absolute phases load only at a channel's start. Later boundaries load
+       frequency and rate only, so phase stays continuous across boundaries.
+       The record carries the epoch's length in samples.
+     - run ``ticks`` (count-made boundaries before late ticks, records
+       compared with the model)
+   * - DR-12
+     - One domain's reset, asserted asynchronously, cleared a synchronizer
+       that the other, running domain reads, so its output could change in
+       the setup window of running flops and the port could hang.
+     - high
+     - Synchronizers are cleared only by their own domain's reset. Each side
+       takes the other side's reset state through two stages and uses it as
+       a synchronous qualifier. The handshake lines have three stages, so the
+       qualifier arrives first.
+     - runs ``reset_core`` and ``reset_reg``; the sign-off crossing check
+   * - DR-13
+     - After a register-only reset, a new request could be completed by the
+       old access's acknowledge while that access still waited for the model
+       feeder, losing or mixing the writes.
+     - medium
+     - The core drives a busy level from taking an access until it has
+       dropped its acknowledge. After its reset the port waits for its
+       synchronizers to refill and for busy low before taking a request.
+     - run ``reset_reg`` (register resets at D = 0 to 8 cycles into a
+       request, each followed by an access in the first cycle after)
+   * - DR-14
+     - A channel enabled one cycle before a tag would start on stale shadow
+       words, and the collector could decide differently from the tile
+       whether the channel ran.
+     - medium
+     - Enables stay in the top. At each boundary the top starts only
+       channels whose shadow words are loaded, sends its decision to the tile
+       with the tagged sample, and gives the collector the same decision.
+       Shadow words of a disabled channel are discarded.
+     - run ``enable`` (a re-enable shortly before a boundary with no new
+       slot)
