@@ -1,0 +1,24 @@
+// Two-stage synchronizer
+
+module olt_sync #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], async_in};
+    end
+  end
+
+  assign sync_out = stage[STAGES-1];
+
+endmodule
