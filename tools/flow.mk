@@ -1,0 +1,22 @@
+# Synthesis, layout and equivalence tools
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQCHECK_TOOL ?= eqcheck
+
+# Synthesis runs tools/synth.tcl with the design's settings in the environment
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+
+# Layout scripts are OpenROAD Tcl, run one stage a session
+PNR = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+
+# Equivalence of a layout netlist against the RTL, with scan held off
+EQUIVALENCE = $(PYTHON) tools/equivalence.py --synth $(SYNTH_TOOL) --checker $(EQCHECK_TOOL) --threads $(THREADS)
+
+# Versions for the run records
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(PNR_TOOL) --version
+	@$(EQCHECK_TOOL) --version
+
+.PHONY: tool-versions
