@@ -109,6 +109,12 @@ Sample n is mixed with P(n), then::
     P(n+1) = wrap32(P(n) + F(n)[63:32])
     F(n+1) = wrap64(F(n) + sext64(R))
 
+At a start the tagged sample is mixed with P = ``CARR_PHASE``. At a boundary
+that loads model words, F takes the carrier frequency word in its upper half
+and zeros below, and R takes the carrier rate word, so the step from the
+tagged sample to the next already uses the new words. At any other boundary
+the NCO runs on.
+
 The table index is p = P[31:26]. The tables hold COS[p] = floor(31 cos(2 pi p/64)
 + 0.5) and SIN[p] = floor(31 sin(2 pi p/64) + 0.5). With the sample (si, sq)::
 
@@ -128,7 +134,10 @@ with a 32-bit signed rate S. After sample n::
     G(n+1) = wrap64(G(n) + sext64(S))
 
 A carry advances the chip: C goes to C + 1, or from 10,229 to 0. The frequency
-must stay below one chip per sample.
+must stay below one chip per sample. Loads follow the carrier NCO's rule: at a
+start the tagged sample uses ``CODE_CHIP`` and ``CODE_FRAC``, and a boundary that
+loads model words sets G to the code frequency word above 32 zeros and S to the
+code rate word.
 
 The early, prompt, late and noise phases are derived from the early phase, with
 the spacing D (32 bits, chips times 2^32) and the noise offset N (0 to 31

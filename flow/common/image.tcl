@@ -1,0 +1,12 @@
+# Layout picture
+
+# Draw a placed or routed DEF; the router draws none, so openroad does it
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+if {[info exists ::env(MACRO_LEFS)]} {
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+read_def $::env(DEF_FILE)
+save_image -resolution 1.0 $::env(IMAGE_FILE)
