@@ -1,0 +1,80 @@
+# Simulation of the top-level testbench with Poppy and Verilator
+
+BUILD ?= build
+THREADS ?= 4
+
+SIM_DIR := $(BUILD)/sim
+SIM_RUNS := workload two_channel idle ticks backpressure underrun enable reset_core reset_reg regmap
+SIM_PERIOD_NS := 7.142
+
+# Kit models for the RTL's cell and SRAM instances
+SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_KIT_FILES := tb/cells/sg13g2_slgcp_1.v \
+	$(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SIM_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SIM_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Take the RTL from its file list once there is one
+ifneq ($(wildcard rtl/files.f),)
+SIM_RTL_ARGS := -f rtl/files.f $(SIM_KIT_FILES)
+SIM_RTL_DEPS := rtl/files.f $(wildcard rtl/*/*.sv) $(SIM_KIT_FILES)
+else
+SIM_RTL_FILES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(SIM_KIT_FILES)
+SIM_RTL_ARGS := $(SIM_RTL_FILES)
+SIM_RTL_DEPS := $(SIM_RTL_FILES)
+endif
+
+SIM_BENCH_FILES := tb/olt_bench_pkg.sv tb/reg_host.sv tb/dump_monitor.sv tb/epoch_tracker.sv tb/olt_tb.sv
+
+# Take the SRAM models without their timing checks, which report false hold violations at zero delay
+SIM_POPPY_DEFINES := -DFUNCTIONAL
+
+# A run passes when its last bench line is BENCH PASS and no check failed
+define sim_verdict
+verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -n 1 || true); \
+if [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(1); then echo "$(2): BENCH PASS"; \
+else echo "$(2): $${verdict:-no verdict, see $(1)}"; fi
+endef
+
+define sim_summary
+@passed=0; failed=0; \
+for run in $(SIM_RUNS); do \
+	log=$(SIM_DIR)/$(1)/$$run.log; \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log 2>/dev/null | tail -n 1 || true); \
+	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "$(1) $$run: $${verdict:-no verdict}"; fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+.PHONY: sim sim-verilator sim-verilator-build $(SIM_RUNS:%=sim-%) $(SIM_RUNS:%=sim-verilator-%)
+
+# Every run in the simulator, then the summary
+sim: $(SIM_RUNS:%=sim-%)
+	$(call sim_summary,poppy)
+
+$(SIM_RUNS:%=sim-%): sim-%:
+	@mkdir -p $(SIM_DIR)/simulator
+	@echo "poppy: run $*"
+	@poppy sim $(SIM_POPPY_DEFINES) $(SIM_RTL_ARGS) $(SIM_BENCH_FILES) --top olt_tb --threads 1 --cache $(SIM_DIR)/simulator/cache \
+		+test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/simulator/$*.log 2>&1 || true
+	@$(call sim_verdict,$(SIM_DIR)/simulator/$*.log,poppy $*)
+
+# Every run in Verilator, as sign-off builds it
+sim-verilator: $(SIM_RUNS:%=sim-verilator-%)
+	$(call sim_summary,verilator)
+
+sim-verilator-build: $(SIM_DIR)/verilator/olt_tb
+
+$(SIM_DIR)/verilator/olt_tb: $(SIM_RTL_DEPS) $(SIM_BENCH_FILES) tools/sim.mk
+	@mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module olt_tb \
+		--Mdir $(@D)/obj -o ../olt_tb $(SIM_RTL_ARGS) $(SIM_BENCH_FILES) > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; exit 1; }
+
+$(SIM_RUNS:%=sim-verilator-%): sim-verilator-%: $(SIM_DIR)/verilator/olt_tb
+	@echo "verilator: run $*"
+	@$< +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/verilator/$*.log 2>&1 || true
+	@$(call sim_verdict,$(SIM_DIR)/verilator/$*.log,verilator $*)
