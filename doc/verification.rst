@@ -1,0 +1,392 @@
+Hollandite-OLT verification
+===========================
+
+The top-level testbench, ``olt_tb``, drives ``olt_top`` from a case written by
+the reference model and compares the dump stream with the model's records,
+word by word. It was written from the specification (Hollandite-OLT
+specification) and the interface document (Hollandite-OLT interface), not
+from the RTL. Besides the comparison it checks the port protocols, works out
+the epoch boundaries itself and measures the time the top takes to finish an
+epoch. Each tile is tested where it stands, through the top.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - module
+     - function
+   * - ``tb/olt_tb.sv``
+     - ``olt_tb``
+     - clocks, resets, case loading, the sample and dump-ready stimulus, the
+       design as ``dut``, the end of the run and its verdict
+   * - ``tb/reg_host.sv``
+     - ``reg_host``
+     - register-port host: performs the case's host operations with the
+       four-phase handshake on ``clk_reg`` and checks the acknowledge rules
+   * - ``tb/dump_monitor.sv``
+     - ``dump_monitor``
+     - compares every dump word with ``expect.hex`` and checks the stream rules
+   * - ``tb/epoch_tracker.sv``
+     - ``epoch_tracker``
+     - applies the epoch rule to the driven samples and ticks, checks each
+       record's epoch tags against it and measures the epoch time
+   * - ``tb/olt_bench_pkg.sv``
+     - ``olt_bench_pkg``
+     - register addresses, epoch constants, the failure count and case paths
+
+The design stands once, with its default ``NUM_TILES`` of 6. The testbench
+sets no parameter, makes no hierarchical reference into the design and writes
+no file.
+
+``clk_core`` runs at the period given by ``+period_ns`` (7.142 ns when it is
+missing) and ``clk_reg`` at 20 ns. Each run delays ``clk_reg`` by its own
+phase between 1.001 and 18.999 ns, taken from the run's name (override it with
+``+reg_phase_ps=N``). The phase is an odd number of picoseconds, so no
+``clk_reg`` edge ever meets an input change of the core domain. Every input is
+driven 1 ps after the rising edge of its clock, and every output is sampled at
+the falling edge, so both simulators see the same order of events.
+
+Running the testbench
+---------------------
+
+The runs are started from the project's root. ``tools/sim.mk`` holds the
+commands, and the project's Makefile includes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it does
+   * - ``make sim``
+     - every run in the simulator, then a summary that fails if any run fails
+   * - ``make sim-verilator``
+     - every run in Verilator, built with ``--binary --timing`` as sign-off
+       builds it, then the summary
+   * - ``make sim-NAME``, ``make sim-verilator-NAME``
+     - one run
+   * - ``build/sim/verilator/olt_tb +test=NAME``
+     - one run of the Verilator build, by hand
+
+The RTL comes from ``rtl/files.f``, with the kit's models of the clock gate
+and the SRAMs. Verilator builds them as sign-off does. The simulator gets
+``FUNCTIONAL`` defined, which leaves out the SRAM models' timing checks,
+because at zero delay they report hold violations on every access.
+
+Logs go to ``build/sim/simulator/NAME.log`` and ``build/sim/verilator/NAME.log``.
+Each run reports its progress, then prints its figures and, as its last line,
+``BENCH PASS`` or ``BENCH FAIL`` with a reason. Every failed check prints
+``BENCH FAIL`` with its own reason and raises ``$error``. Verilator stops at
+the first ``$error``. To see all failures of a run, add
+``+verilator+error+limit+100``. The testbench prints the first 20 failures of
+a run and counts the rest.
+
+Case files
+----------
+
+Run ``NAME`` reads four files from ``tests/cases/NAME/``, written by
+``model/make_cases.py``. Each begins with a comment line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``length.hex``
+     - three 32-bit words: stimulus lines, host operations (with the end
+       marker) and expected dump words
+   * - ``stim.hex``
+     - one 16-bit word per ``clk_core`` cycle of the traffic phase
+   * - ``host.hex``
+     - four 32-bit words per host operation: issue cycle, kind word, address,
+       data
+   * - ``expect.hex``
+     - one 33-bit word per expected dump word: bit 32 ``dump_last``, bits 31:0
+       ``dump_data``
+
+A stimulus line drives these inputs for one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - input
+   * - 12
+     - ``rst_reg_n`` asserted (low); released in the first line with bit 12 at 0
+   * - 11
+     - ``rst_core_n`` asserted (low)
+   * - 10
+     - ``dump_ready``
+   * - 9
+     - ``epoch_tick``
+   * - 8
+     - ``smp_valid``
+   * - 7:4, 3:0
+     - ``smp_i``, ``smp_q``
+
+The issue cycle of a host operation is the traffic cycle at or after which the
+host starts it, or 0xFFFFFFFF for the setup phase. Operations run one after
+another in file order. Bits 7:0 of the kind word give the kind and bits 23:8
+a delay D.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - operation
+   * - 0
+     - end of the list
+   * - 1
+     - write
+   * - 2
+     - read, and compare with the data word
+   * - 3
+     - read without compare
+   * - 4
+     - write that a register reset in the stimulus may cut; the host abandons
+       it without error if ``rst_reg_n`` asserts before its acknowledge
+   * - 5
+     - write that the host cuts itself: ``rst_reg_n`` is asserted for 3
+       ``clk_reg`` cycles, D cycles after ``reg_req`` rose; no acknowledge may
+       come, and the next operation starts in the cycle in which the reset
+       ends
+   * - 6
+     - write during which the host asserts ``rst_core_n`` for 8 ``clk_core``
+       cycles, from the D-th ``clk_core`` rising edge after ``reg_req`` rose
+       (the first edge for D = 0); it must be acknowledged, and only after the
+       core reset
+
+A run has three phases:
+
+#. Setup. ``smp_valid`` and ``epoch_tick`` are low and ``dump_ready`` is high.
+   Both resets are asserted for 10 ``clk_reg`` cycles and released together,
+   and the host starts the setup operations in the same cycle. The resets
+   fall 4 ``clk_reg`` cycles after the start, once the reset synchronizers
+   hold their released state. A two-state simulator starts every flop at 0,
+   and a flop behind a closed clock gate then sees its asynchronous reset
+   only if the synchronized reset falls.
+#. Traffic. From the first ``clk_core`` cycle after the last setup operation
+   finished, one stimulus line is applied per cycle. The host starts each
+   later operation once the traffic cycle has reached its issue cycle and the
+   previous operation has finished.
+#. Drain. After the last line the inputs stay idle with ``dump_ready`` high.
+   The testbench waits up to 50,000 cycles for the remaining expected words
+   and host operations, then 2,000 cycles more to see that no word follows.
+
+The model relies on timing rules that the generator keeps: an operation
+issued at traffic cycle N acts in the core between cycles N and N + 64,
+shadow words are loaded within 150 cycles of becoming loadable, no boundary,
+drop or model-slot decision depends on an event inside such a window, every
+drop decision is at least 16 words from the threshold, and a core reset in
+the stimulus comes only with the ring empty and no record being collected.
+The expected words stop at such a reset and go on with the records after it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - run
+     - what it checks
+     - review finding
+   * - ``workload``
+     - six channels tracking through a sustained stream, records compared
+       with the model, starts at arbitrary chips and across rollovers; prints
+       ``FIGURE epoch_cycles`` and fails above 1,400; gives the activity for
+       full-load power
+     - DR-10
+   * - ``two_channel``
+     - two of six channels tracking; activity for the two-channel power
+     - DR-10
+   * - ``idle``
+     - all channels disabled, no record; activity for idle power
+     - DR-2
+   * - ``ticks``
+     - ticks at -1, 0, +1 and +2 samples against the count and inside the
+       guard, count-made boundaries before late ticks, ``GUARD_TICKS``
+     - DR-1, DR-11
+   * - ``backpressure``
+     - ``dump_ready`` held low until records are dropped, the hold rule, and
+       ``DROP_COUNT``
+     -
+   * - ``underrun``
+     - model memory running dry, ``UNDERRUN`` and the record's underrun flag
+     -
+   * - ``enable``
+     - enables and disables mid-epoch, a re-enable shortly before a boundary
+       with no new slot, and ``INTERVAL`` changes
+     - DR-3, DR-14
+   * - ``reset_core``
+     - core resets in mid-traffic and during requests (kind 6) at several
+       phases, with an access in the first cycle after each
+     - DR-4, DR-12
+   * - ``reset_reg``
+     - register resets in mid-traffic and during requests (kinds 4 and 5, D
+       from 0 to 8), with an access in the first cycle after each
+     - DR-4, DR-12, DR-13
+   * - ``regmap``
+     - reset values and access types of every register, reserved addresses,
+       tile registers and model memory
+     -
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - dump words
+     - Every word that leaves the port (``dump_valid`` and ``dump_ready``
+       high) equals the next word of ``expect.hex``, data and ``dump_last``.
+       The first mismatch is reported with its word index, record number and
+       word in the record. A word beyond the expected ones fails, and so do
+       expected words missing at the end of the drain.
+   * - record framing
+     - ``dump_last`` is high on word 25 of each record and on no other word.
+   * - hold
+     - While ``dump_valid`` is high and ``dump_ready`` low, ``dump_valid``,
+       ``dump_data`` and ``dump_last`` hold until the word is taken.
+   * - stream in reset
+     - ``dump_valid`` is low in every cycle with ``rst_core_n`` low. The ring is
+       empty after the reset, so the next word must be the first word of a
+       record of an epoch that ended after the reset.
+   * - epoch tags
+     - Each record's epoch number and length (words 1 to 13) match the
+       testbench's own epoch rule, and the epoch has ended.
+   * - epoch time
+     - In every run, an epoch whose records leave with ``dump_ready`` high
+       from its first tag to its last word takes at most 1,400 cycles from
+       the closing tag to that word.
+   * - acknowledge in reset
+     - ``reg_ack`` is low while ``rst_reg_n`` is low, and never rises at a
+       ``clk_reg`` edge at which ``rst_core_n`` is low. An acknowledge that
+       reached the port before a core reset may stay high until ``reg_req``
+       falls.
+   * - acknowledge with a request
+     - ``reg_ack`` rises only while ``reg_req`` is high.
+   * - acknowledge fall
+     - ``reg_ack`` is low by the second ``clk_reg`` cycle after the one in
+       which ``reg_req`` fell.
+   * - acknowledge time-out
+     - Every request is acknowledged within 2,000 ``clk_reg`` cycles, counted
+       while the core is out of reset. Kinds 4 and 5 cut by a register reset
+       are exempt. Any other operation cut by a register reset fails.
+   * - kind 5
+     - No acknowledge comes for the request before its reset.
+   * - kind 6
+     - No acknowledge comes before the host's core reset ends, and one comes
+       after it.
+   * - read data
+     - ``reg_rdata`` equals the data word of a kind 2 read in the cycle in
+       which ``reg_ack`` is first seen high.
+   * - unknown values
+     - ``reg_ack`` and the dump port are never X or Z after the setup reset.
+       Only the four-state simulator can see this.
+   * - case files
+     - Each file exists and holds exactly the number of entries that
+       ``length.hex`` gives, host kinds are 0 to 6, the end marker is last,
+       and no setup operation follows a traffic operation.
+   * - watchdog
+     - A run that makes no progress (no stimulus line, host operation or dump
+       word) for 200,000 core cycles ends with ``BENCH FAIL``. Override the
+       limit with ``+watchdog_cycles=N``.
+
+The checks are procedural code in the monitors, not concurrent assertions, so
+they run the same in both simulators whatever their assertion settings.
+
+Epoch rule and epoch time
+-------------------------
+
+The tracker applies the specification's epoch rule (Hollandite-OLT
+specification, Epochs) to the inputs as they stand at the sample port. A tick
+marks the first valid sample in a later cycle, the guard is open 1,400 cycles
+after the last boundary, a tick inside the guard restarts the count and adds
+to its own ``GUARD_TICKS`` count, and the count makes a boundary when the
+index would reach ``INTERVAL``. The tracker takes ``INTERVAL`` from the host's
+acknowledged writes (raised to 1,400 where lower) and from its reset value
+after each core reset. Samples and ticks are ignored while ``rst_core_n`` is
+low and in the two cycles after its release, while the reset synchronizer
+still holds the core.
+
+Each record's epoch number and length are checked against the tracker's epoch
+of that number since the last core reset. The epoch time of a record is the
+number of cycles from the tagged sample that closes its epoch standing at the
+sample port to the record's last word leaving the dump port. ``FIGURE
+epoch_cycles`` in the ``workload`` run is the largest epoch time over all
+records of the run, that is over the last record of every epoch that produced
+records, and the run fails above 1,400.
+
+Figures
+-------
+
+Every run prints these lines before its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+   * - ``epoch_cycles``
+     - largest epoch time (``workload`` only)
+   * - ``records``, ``words``
+     - records and words that left the dump port
+   * - ``epochs``, ``epochs_with_records``
+     - boundaries made by the epoch rule, and epochs that produced records
+   * - ``guard_ticks``
+     - ticks inside the guard, by the epoch rule
+   * - ``ready_low_cycles``
+     - traffic cycles with ``dump_ready`` low
+   * - ``host_ops``, ``ack_cycles_max``
+     - host operations done, and the longest wait for an acknowledge in
+       ``clk_reg`` cycles
+   * - ``dropped``, ``guard_ticks_read``, ``underrun_mask``
+     - the last value read from ``DROP_COUNT``, ``GUARD_TICKS`` and
+       ``UNDERRUN``, where the run reads them
+
+Readings of the documents
+-------------------------
+
+Where the documents leave room, the testbench takes these readings:
+
+* The epoch time counts from the tag that closes the epoch, because that tag
+  starts the collection of its records.
+* The hold rule includes ``dump_valid``, as in any valid/ready interface, and
+  a core reset may end it.
+* A request whose acknowledge would reach the port after the core reset
+  asserted has not reached the port before the reset, so ``reg_ack`` may not
+  rise then.
+* The core leaves reset two cycles after ``rst_core_n`` rises. A sample or tick
+  in those cycles is noted in the log, because the model must not depend on
+  it.
+
+What is not checked
+-------------------
+
+* Signal processing is checked only through the comparison with the model.
+  The testbench knows no correlator, NCO or CORDIC result of its own.
+* Scan chains and test mode. ``scan_en`` and ``test_mode`` stay low.
+* Clock-domain crossings, metastability and timing, which sign-off checks.
+* The outcome of a write cut by a register reset (kinds 4 and 5) is seen only
+  through later reads in the case, and the testbench's epoch rule can't follow
+  an ``INTERVAL`` write whose outcome is unknown. It notes such writes in the
+  log.
+* Snapshot alignment inside the tiles (DR-9), which the design's own
+  assertions cover.
+* ``NUM_TILES`` other than 6.
+* X and Z on outputs in Verilator, which simulates two states.
+
+Each check was seen to fail once on a bad input, against a behavioral
+stand-in of the top with injected faults: a flipped, added or removed
+expected word, a wrong read value, an address that is never acknowledged, an
+acknowledge that falls late, rises in either reset or with no request,
+``dump_last`` on the wrong word, data that changes while stalled,
+``dump_valid`` high in reset, records with a wrong epoch number or length,
+collection slower than 1,400 cycles, unknown outputs, and case files of the
+wrong length or order.
