@@ -1,0 +1,377 @@
+Hollandite-OLT floorplan
+========================
+
+``olt_top`` is an L-shaped block. Its outline is a rectangle of aspect 1.4
+whose southwest corner is cut away for the front-end decimator, the notch
+taking 40% of the width and 45% of the height. The six tracking tiles line the
+outer edges of the L. The top's own logic fills a band that runs through the
+middle of the L along both inner edges of the notch, and a block above the band
+that holds the six SRAMs in one column. Every tile faces the band with its pin
+edge, so the broadcast sample bus, the control bus and the dump return path
+stay in the band.
+
+You build the floorplan and power grid with ``make floorplan-top``, the
+placement with ``make place-top`` and the pictures with ``make picture-top``.
+The scripts are in ``flow/top/`` and their settings in ``flow/top.mk``. They
+find every tile, SRAM and port by query and derive every size from the tile's
+LEF, so a new tile size or a new netlist needs no edit.
+
+The figures below are for six tiles. They come from these rules run on the
+synthesized top netlist, with a LEF abstract and a slow-corner timing view of
+the tile written from the tile's placed database
+(``build/olt_tile/3_4_place.odb``), because the tile's own views did not exist
+yet. They are estimates until the rules are run again with those views. The
+stage reports are ``build/olt_top/reports/2_1_floorplan.txt`` and
+``build/olt_top/reports/3_4_place.rpt``.
+
+Tile
+----
+
+The tile's flow sizes the tile from its scanned, synthesized cell area plus 15%
+for the clock tree, fanout buffering and repair, at 58% utilization and an
+aspect of 1.741. Its 335,891 um2 of scanned cells give a die of
+618.72 x 1077.30 um (666,547 um2), against the first estimate of 517 x 900 um.
+All tile pins are on the south edge, with the sample bus and epoch bits in the
+middle, the control and dump groups beside them and the scan ports at the ends,
+so one LEF serves every place.
+
+The tile routes its signals on Metal1 to Metal4. Its grid is made of Metal1
+rails under the rows and Metal4 stripes 2.2 um wide, VDD and VSS alternating
+every 25.2 um over the full height of the tile. The stripes are the tile's
+supply pins, and they must stay upright so that the top's Metal5 straps cross
+them, which is why no tile is ever turned by 90 degrees.
+
+Outline
+-------
+
+The arrangement of the tiles sets the outline, not the areas. The south arm
+must hold the strip for the sample pins, three tiles and two channels, and this
+is 60% of the width. The steps are:
+
+#. The tile pitch is the tile width plus a 20 um channel, rounded up to the
+   site width (0.48 um), which gives 638.88 um and channels of 20.16 um.
+#. The south arm needs the 40 um sample strip, rounded up to 40.32 um, and
+   40.32 + 2 x 638.88 + 618.72 = 1,936.80 um in all, so the width is
+   1,936.80 / 0.6 = 3,228.00 um.
+#. The height is the width over 1.4, rounded up to the row height (3.78 um),
+   which gives 2,305.80 um.
+#. The notch is 40% of the width and 45% of the height, rounded to the grid,
+   which gives 1,291.20 x 1,039.50 um.
+#. The west arm holds W0, W1 and one channel in 1,257.60 of the notch's
+   1,291.20 um.
+#. The band is the height left between the tiles. East of the inner corner it
+   is 2,305.80 - 2 x 1,077.30 = 151.20 um, and west of it
+   2,305.80 - 1,077.30 - 1,039.50 = 189.00 um. The south tiles reach 37.80 um
+   above the notch.
+
+The die is the L itself, a polygon, so rows, pins and the grid exist only
+inside the block and the sample pins sit on real edges of the die. The rows
+keep one row height and ten sites (3.78 and 4.80 um) from every edge, so that
+no rail lies on the die's edge. The tiles reach out to the die's edges.
+
+.. list-table:: Area of the top, after placement
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - L (3,228.00 x 2,305.80 less the notch)
+     - 6,100,920
+   * - six tiles
+     - 3,999,283
+   * - the top's share
+     - 2,101,638
+   * - the top's cells, scan flops and buffers included
+     - 269,547
+   * - SRAMs
+     - 571,428
+   * - utilization (cells and SRAMs over the top's share)
+     - 40.0%
+
+The target is 52%. At the top's present area the L would have to shrink to
+leave the top 1,617,260 um2, and with three tiles across the south arm and a
+band of at least 145 um east of the corner this is possible only with a tile of
+at most about 491,000 um2 (about 531 x 925 um). With the present tile the top
+stays at 40.0%, which is a miss against the target until the tile shrinks.
+
+Arrangement
+-----------
+
+Tile t takes the t-th place in the order of the data flow along the band, from
+the west edge to the east edge: the west tiles, the south tiles from the inner
+corner eastwards, then the northeast tile. The dump collector reads the tiles
+in channel order, so its return path runs along the band in the same order.
+Orientation N leaves a tile's pins on its south edge, and FS mirrors them to
+its north edge. Coordinates are the lower left and upper right corners in um.
+
+.. list-table:: Tiles
+   :header-rows: 1
+
+   * - place
+     - instance
+     - orientation
+     - lower left
+     - upper right
+   * - W0
+     - ``g_tile[0].u_tile``
+     - N
+     - 0.00, 1,228.50
+     - 618.72, 2,305.80
+   * - W1
+     - ``g_tile[1].u_tile``
+     - N
+     - 638.88, 1,228.50
+     - 1,257.60, 2,305.80
+   * - S0
+     - ``g_tile[2].u_tile``
+     - FS
+     - 1,331.52, 0.00
+     - 1,950.24, 1,077.30
+   * - S1
+     - ``g_tile[3].u_tile``
+     - FS
+     - 1,970.40, 0.00
+     - 2,589.12, 1,077.30
+   * - S2
+     - ``g_tile[4].u_tile``
+     - FS
+     - 2,609.28, 0.00
+     - 3,228.00, 1,077.30
+   * - E0
+     - ``g_tile[5].u_tile``
+     - N
+     - 2,609.28, 1,228.50
+     - 3,228.00, 2,305.80
+
+With fewer than six tiles E0 is dropped first and then W0. The south arm still
+holds three tiles and sets the width, so the outline stays the same and the
+top's share of it grows. With five tiles it is 2,768,185 um2, and the top,
+with 259,349 um2 of cells after placement, is at 30.0%.
+
+The SRAMs stand in one column between W1 and E0, centred in that block, in
+back-to-back pairs of N under FS. An SRAM has all its pins on the bottom edge
+of its own outline, so each pin edge faces a logic channel. The lowest SRAM faces the band and the highest
+faces a strip under the dump pins at the north edge.
+
+.. list-table:: SRAMs, from the band upwards
+   :header-rows: 1
+
+   * - SRAM
+     - instance
+     - orientation
+     - lower left
+     - upper right
+     - pins face
+   * - carrier model
+     - ``u_mdl_feeder.u_mdl_carrier.u_macro``
+     - N
+     - 1,541.28, 1,288.98
+     - 2,325.76, 1,407.76
+     - the band
+   * - code model
+     - ``u_mdl_feeder.u_mdl_code.u_macro``
+     - FS
+     - 1,541.28, 1,409.94
+     - 2,325.76, 1,528.72
+     - channel A
+   * - dump ring, bank 0
+     - ``u_dump_ring.g_bank[0].u_ring.u_macro``
+     - N
+     - 1,582.08, 1,602.72
+     - 2,284.91, 1,739.69
+     - channel A
+   * - dump ring, bank 1
+     - ``u_dump_ring.g_bank[1].u_ring.u_macro``
+     - FS
+     - 1,582.08, 1,742.58
+     - 2,284.91, 1,879.55
+     - channel B
+   * - dump ring, bank 2
+     - ``u_dump_ring.g_bank[2].u_ring.u_macro``
+     - N
+     - 1,582.08, 1,954.26
+     - 2,284.91, 2,091.23
+     - channel B
+   * - dump ring, bank 3
+     - ``u_dump_ring.g_bank[3].u_ring.u_macro``
+     - FS
+     - 1,582.08, 2,094.12
+     - 2,284.91, 2,231.09
+     - north strip
+
+Channels and band
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - space
+     - height or width (um)
+   * - channels W0 to W1, S0 to S1 and S1 to S2
+     - 20.16
+   * - sample strip between the notch and S0
+     - 40.32
+   * - band east of the inner corner
+     - 151.20
+   * - band west of the inner corner
+     - 189.00
+   * - carrier model to the band
+     - 60.48
+   * - channel A, code model to bank 0
+     - 74.00
+   * - channel B, bank 1 to bank 2
+     - 74.71
+   * - north strip above bank 3
+     - 74.71
+   * - back-to-back gaps
+     - 2.18, 2.89, 2.89
+
+A channel between tiles must never be wider than 40 um, and it carries none of
+the top's cells. Its rows are removed and a placement blockage covers it. Each
+SRAM keeps a 2 um halo on its pin edge only, and the rows keep 1 um clear of
+every macro edge, so that no rail runs onto a macro's Metal1 obstruction.
+
+The SRAM column is as high as the tiles beside it. The six SRAMs and their
+back-to-back gaps take 793.4 um of the 1,077.30 um, and the rest is shared
+equally by the two channels, the north strip and the space above the band,
+with 33 um as the least. A pin channel takes the read registers and tie cells
+of both SRAMs that face it, and its two ends carry all their pin wires.
+Channels held at 33 um overflowed at those ends:
+
+.. list-table:: Pin channels, same netlist and tile abstract
+   :header-rows: 1
+
+   * - channels
+     - worst slack after placement
+     - total negative slack
+     - global-route overflow
+   * - 33 um
+     - -1.694 ns
+     - -28.081 ns
+     - 1,372 tracks on 813 gcell edges
+   * - shared height, 74 um
+     - +0.043 ns
+     - 0
+     - 33 tracks on 29 gcell edges
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - place
+   * - sample bus
+     - ``smp_i``, ``smp_q``, ``smp_valid``
+     - notch, east-facing inner edge
+     - 10 to 44 um below the inner corner, 4.2 um apart, beside the sample strip
+   * - core clock and reset
+     - ``clk_core``, ``rst_core_n``
+     - notch, north-facing inner edge
+     - 10 and 27 um west of the inner corner
+   * - register port and epoch tick
+     - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``epoch_tick``
+     - east
+     - beside the band, 10 um clear of the tiles
+   * - dump stream
+     - ``dump_data``, ``dump_valid``, ``dump_last``, ``dump_ready``
+     - north
+     - above the ring SRAMs
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - west
+     - beside the band, 10 um clear of the notch and of W0
+
+The sample pins lie within 150 um of the inner corner. Horizontal edges take
+their pins on Metal2 and vertical edges on Metal3. The floorplan stops if a
+port belongs to no group.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layers
+     - function
+   * - tile
+     - Metal1 rails, Metal4 stripes 2.2 um wide every 25.2 um
+     - the tile's cells, Metal4 stripes as the tile's supply pins
+   * - top, own cells
+     - Metal1 rails, TopMetal1 stripes 4 um wide and TopMetal2 stripes 6 um
+       wide, VDD and VSS alternating every 37.8 um
+     - TopMetal2 stripes as the top's supply pins, TopMetal1 down to the rails
+       and across the macros
+   * - top, over the tiles
+     - Metal5 straps 2.2 um wide every 18.9 um
+     - from TopMetal1 to the tiles' Metal4 stripes
+   * - top, over the SRAMs
+     - Metal5 straps 2 um wide every 10 um
+     - from TopMetal1 to the SRAMs' Metal4 pins ``VDD!``, ``VDDARRAY!`` and
+       ``VSS!``
+
+``VDD!`` covers only the lower third of an SRAM and ``VDDARRAY!`` the rest, so
+the straps over the SRAMs are close enough to land on both in either
+orientation. Both SRAM supplies are joined to VDD. The top routes its signals
+on Metal1 to Metal5 and the tile on Metal1 to Metal4. The grid stage stops if
+a supply pin of a macro meets no via of the grid. In the run above, all 30
+supply pins of the six tiles and six SRAMs met the grid on every shape.
+
+The static drop is 3% per rail, shared out as 1.5% inside a tile, from its
+Metal4 pins, and 1.5% in the top, from its TopMetal2 pins to every cell and
+macro pin. A trial analysis of the top's grid, fed over all its TopMetal2
+stripes, with 30 mW taken for each tile and 12.4 mW for the top's own cells and
+SRAMs at the default activity, gave 0.26% on VDD and 0.52% on VSS. Both powers
+are estimates, and the drop from the workload's activity is left to sign-off.
+
+Placement
+---------
+
+The placement of the top's own cells keeps the tiles and SRAMs fixed and runs
+in these steps:
+
+#. Each register that takes an SRAM's read data straight from an output pin is
+   put under that pin, in the first row clear of the halo, and held there, since
+   the SRAM's clock-to-output of about 5.3 ns leaves no time for a wire. The
+   run found 256 such registers on 384 connected outputs.
+#. A partial blockage holds the pin channels to 70% while the global placer
+   runs.
+#. A placement for wire length orders the scan flops, and the chains after the
+   tiles' are stitched by location, two through the core domain and one
+   through the register-port domain.
+#. A timing-driven placement with the constraints of the functional mode and
+   5% derates, then slew, load and fanout repair, legalization and the timing
+   report at the slow corner.
+
+Placement holds ``scan_en`` and ``test_mode`` low, as functional sign-off
+does. Left free, both are timed at the core clock, where ``scan_en`` has 4.3 ns
+to reach every scan flop across the die and ``test_mode`` reaches the tiles'
+resets through the reset bypass. That reading gave a worst slack of -8.92 ns,
+on paths from ports that only the tester changes, at the 40 ns shift clock.
+
+.. list-table:: Placement results, slow corner, functional mode
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst slack after placement (target -0.357 ns, 5% of the period)
+     - +0.043 ns
+   * - total negative slack
+     - 0
+   * - worst slack after a trial global route
+     - +0.544 ns
+   * - global-route overflow
+     - 33 tracks on 29 gcell edges
+   * - unconstrained endpoints
+     - 0
+   * - macros inside the die, on the grid, unrotated and apart
+     - 12 of 12
+
+No path fails in the functional mode. The closest are the reset from the core
+synchronizer to W0's ``rst_n`` (+0.043 ns) and the dump FIFO's input
+(+0.047 ns). The placement stage stops on an illegal macro or an unconstrained
+endpoint. Clock tree, detailed routing and sign-off were not run on this
+floorplan.

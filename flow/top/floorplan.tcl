@@ -1,0 +1,331 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/common/stage.tcl
+
+# Read the synthesized netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+set block [ord::get_db_block]
+
+# Grid of the rows
+set site_width 0.48
+set row_height 3.78
+
+proc snap {value step {mode nearest}} {
+  set count [expr {$value / $step}]
+  switch $mode {
+    up { set count [expr {ceil($count - 1e-9)}] }
+    down { set count [expr {floor($count + 1e-9)}] }
+    default { set count [expr {round($count)}] }
+  }
+  expr {$step * $count}
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# Find the tiles
+# Tile t goes to the t-th place in the order of the data flow along the band:
+# the two west tiles, the three south tiles from the inner corner eastwards,
+# then the northeast tile. With fewer tiles E0 is dropped first, then W0.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "olt_tile"} {
+    continue
+  }
+  if {![regexp {g_tile\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+    error "floorplan: tile [$inst getName] has no index in its name"
+  }
+  dict set tiles $index $inst
+}
+set tile_count [dict size $tiles]
+if {$tile_count < 4 || $tile_count > 6} {
+  error "floorplan: found $tile_count tiles, expected 4 to 6"
+}
+set places {W0 W1 S0 S1 S2 E0}
+if {$tile_count < 6} {
+  set places [lsearch -all -inline -not $places E0]
+}
+if {$tile_count < 5} {
+  set places [lsearch -all -inline -not $places W0]
+}
+set tile_at {}
+foreach index [lsort -integer [dict keys $tiles]] place $places {
+  dict set tile_at $place [dict get $tiles $index]
+}
+lassign [size_of [dict get $tiles 0]] tile_width tile_height
+
+# Find the SRAMs
+# The column holds them from the band upwards: carrier model, code model, then
+# the dump ring from bank 0 to bank 3. A ring bank is named u_ring_N or sits
+# under a generate index, as in g_bank[N].u_ring.
+set srams {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match *u_mdl_carrier* $name]} {
+    dict set srams 0 $inst
+  } elseif {[string match *u_mdl_code* $name]} {
+    dict set srams 1 $inst
+  } elseif {[regexp {u_ring_(\d+)|\[(\d+)\]\.u_ring} $name -> bank generated_bank]} {
+    dict set srams [expr {2 + ($bank eq "" ? $generated_bank : $bank)}] $inst
+  } else {
+    error "floorplan: SRAM $name has no place in the column"
+  }
+}
+if {[dict size $srams] != 6} {
+  error "floorplan: found [dict size $srams] SRAMs, expected 6"
+}
+set column [lmap key [lsort -integer [dict keys $srams]] { dict get $srams $key }]
+
+# Derive the outline
+# The die is the L itself, a polygon with the notch cut away, so rows, pins
+# and the grid exist only where the block is. The south arm sets the width: the
+# strip for the sample pins, three tiles and two channels take 60% of it.
+set aspect $::env(TOP_ASPECT_RATIO)
+set notch_x_share $::env(NOTCH_WIDTH_SHARE)
+set notch_y_share $::env(NOTCH_HEIGHT_SHARE)
+set channel $::env(TILE_CHANNEL)
+set strip $::env(SAMPLE_STRIP)
+set tile_step [snap [expr {$tile_width + $channel}] $site_width up]
+set strip [snap $strip $site_width up]
+set south_arm [expr {$strip + 2 * $tile_step + $tile_width}]
+set width [snap [expr {$south_arm / (1.0 - $notch_x_share)}] $site_width up]
+while {[snap [expr {$notch_x_share * $width}] $site_width] + $south_arm > $width + 1e-6} {
+  set width [expr {$width + $site_width}]
+}
+set height [snap [expr {$width / $aspect}] $row_height up]
+set notch_width [snap [expr {$notch_x_share * $width}] $site_width]
+set notch_height [snap [expr {$notch_y_share * $height}] $row_height]
+
+set band_east [expr {$height - 2 * $tile_height}]
+set band_west [expr {$height - $tile_height - $notch_height}]
+if {$tile_step + $tile_width > $notch_width} {
+  error "floorplan: the west tiles need [expr {$tile_step + $tile_width}] um, the notch gives $notch_width"
+}
+if {$band_east < 2 * $channel || $band_west < 2 * $channel} {
+  error "floorplan: the band is too low ($band_east um east, $band_west um west of the inner corner)"
+}
+
+# Keep the rows one row and ten sites inside the die, so that no rail lies
+# on the die's edge, where half of it would be outside
+set outline [list 0 $notch_height $notch_width $notch_height $notch_width 0 $width 0 $width $height 0 $height]
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+set core [list $margin_x [expr {$notch_height + $margin_y}] [expr {$notch_width + $margin_x}] [expr {$notch_height + $margin_y}] \
+  [expr {$notch_width + $margin_x}] $margin_y [expr {$width - $margin_x}] $margin_y \
+  [expr {$width - $margin_x}] [expr {$height - $margin_y}] $margin_x [expr {$height - $margin_y}]]
+initialize_floorplan -site CoreSite -die_area $outline -core_area $core
+source $::env(FLOW_DIR)/common/tracks.tcl
+set_layers
+
+# Give each tie cell one load
+repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# Place the tiles
+# West and northeast tiles stand against the north edge with their pins
+# facing south, the south tiles against the south edge, mirrored so that
+# their pins face north. All of them face the band. They reach out to the
+# die's edges, beyond the rows, so they are placed directly in the database.
+set tile_south [snap [expr {$height - $tile_height}] 0.005 down]
+set tile_box {}
+foreach place [dict keys $tile_at] {
+  switch $place {
+    W0 { set x 0.0; set y $tile_south; set orient R0 }
+    W1 { set x $tile_step; set y $tile_south; set orient R0 }
+    S0 { set x [expr {$notch_width + $strip}]; set y 0.0; set orient MX }
+    S1 { set x [expr {$notch_width + $strip + $tile_step}]; set y 0.0; set orient MX }
+    S2 { set x [expr {$notch_width + $strip + 2 * $tile_step}]; set y 0.0; set orient MX }
+    E0 { set x [snap [expr {$width - $tile_width}] $site_width down]; set y $tile_south; set orient R0 }
+  }
+  set inst [dict get $tile_at $place]
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  dict set tile_box $place [list $x $y [expr {$x + $tile_width}] [expr {$y + $tile_height}]]
+  set box [$inst getBBox]
+  puts [format "floorplan: %s is %s at (%.2f, %.2f) to (%.2f, %.2f), %s" $place [$inst getName] \
+    {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }] $orient]
+}
+
+# Keep the channels between neighbouring tiles free of the top's cells
+set channel_widths {}
+foreach {west east} {W0 W1 S0 S1 S1 S2} {
+  if {![dict exists $tile_box $west] || ![dict exists $tile_box $east]} {
+    continue
+  }
+  lassign [dict get $tile_box $west] - y_low west_edge y_high
+  set east_edge [lindex [dict get $tile_box $east] 0]
+  create_blockage -region [list $west_edge $y_low $east_edge $y_high]
+  lappend channel_widths "$west-$east [format %.2f [expr {$east_edge - $west_edge}]]"
+}
+
+# Stack the SRAMs
+# The column stands between the west tiles and the northeast tile, in pairs
+# of N under FS, back to back. Each pin edge faces a logic channel: the lowest
+# SRAM faces the band, the highest a strip under the dump pins at the north
+# edge, the others the channels between the pairs. The column is as high as
+# the tiles beside it, and the height that the SRAMs and the back-to-back
+# gaps leave is shared equally by the two channels, the strip and the space
+# above the band, but never below SRAM_CHANNEL. The channels' mouths carry
+# every pin wire of the SRAMs that face them.
+set sram_gap $::env(SRAM_GAP)
+set sram_halo $::env(SRAM_HALO)
+set stacked [expr {3 * $sram_gap}]
+foreach inst $column {
+  set stacked [expr {$stacked + [lindex [size_of $inst] 1]}]
+}
+set sram_channel [expr {max($::env(SRAM_CHANNEL), ($tile_height - $stacked) / 4.0)}]
+set block_west [expr {[dict exists $tile_box W1] ? [lindex [dict get $tile_box W1] 2] : 0.0}]
+set block_east [expr {[dict exists $tile_box E0] ? [lindex [dict get $tile_box E0] 0] : $width}]
+set column_centre [expr {($block_west + $block_east) / 2.0}]
+
+set top_edge [expr {$height - $sram_channel}]
+set sram_box {}
+for {set index 5} {$index >= 0} {incr index -1} {
+  set inst [lindex $column $index]
+  lassign [size_of $inst] sram_width sram_height
+  set flipped [expr {$index % 2}]
+  set y [snap [expr {$top_edge - $sram_height}] $row_height down]
+  set x [snap [expr {$column_centre - $sram_width / 2.0}] $site_width]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$flipped ? "MX" : "R0"}] -exact
+  $inst setPlacementStatus FIRM
+  dict set sram_box $index [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
+  set top_edge [expr {$y - ($flipped ? $sram_gap : $sram_channel)}]
+  puts [format "floorplan: SRAM %s at (%.2f, %.2f), %s" [$inst getName] $x $y [expr {$flipped ? "MX" : "R0"}]]
+}
+set column_bottom [lindex [dict get $sram_box 0] 1]
+if {$column_bottom < $tile_height + $channel} {
+  error "floorplan: the SRAM column reaches down to $column_bottom um, too close to the south tiles"
+}
+
+# Check the macros' places
+source $::env(FLOW_DIR)/top/checks.tcl
+check_macros
+
+# Remove the rows under the macros and in the tile channels
+# A row that touches a macro's edge would put its rail on the macro's Metal1
+# obstruction, so rows keep a micron clear. Pieces narrower than one and a
+# half channels go too, which takes out the tile channels and leaves the
+# sample strip.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width [expr {1.5 * $channel}]
+
+# Keep a halo on each SRAM's pin edge only
+# A pin edge is the bottom of an unflipped SRAM and the top of a flipped one.
+# The halo keeps cells off the pins so that the router can reach them.
+set channel_heights {}
+dict for {index box} $sram_box {
+  lassign $box x_low y_low x_high y_high
+  if {$index % 2} {
+    create_blockage -region [list $x_low $y_high $x_high [expr {$y_high + $sram_halo}]]
+  } else {
+    create_blockage -region [list $x_low [expr {$y_low - $sram_halo}] $x_high $y_low]
+  }
+}
+foreach {lower upper} {1 2 3 4} {
+  lappend channel_heights [format %.2f [expr {[lindex [dict get $sram_box $upper] 1] - [lindex [dict get $sram_box $lower] 3]}]]
+}
+lappend channel_heights [format %.2f [expr {$height - [lindex [dict get $sram_box 5] 3]}]]
+set gap_heights {}
+foreach {lower upper} {0 1 2 3 4 5} {
+  lappend gap_heights [format %.2f [expr {[lindex [dict get $sram_box $upper] 1] - [lindex [dict get $sram_box $lower] 3]}]]
+}
+
+# Swap the flops for scan flops
+source $::env(FLOW_DIR)/common/scan.tcl
+swap_scan_flops
+
+# Pins
+# Port names are matched by pattern, and a port that no group takes stops the
+# run.
+proc port_list {patterns} {
+  lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+set sample_pins [port_list smp_*]
+set core_pins [port_list {clk_core rst_core_n}]
+set east_pins [port_list {epoch_tick clk_reg rst_reg_n reg_*}]
+set north_pins [port_list dump_*]
+set west_pins [port_list {scan_en test_mode scan_in* scan_out*}]
+set grouped [concat $sample_pins $core_pins $east_pins $north_pins $west_pins]
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $grouped} {
+    error "floorplan: port [get_full_name $port] belongs to no pin group"
+  }
+}
+
+# Place the sample bus and the core clock and reset at the inner corner
+# The sample bus goes down the notch's east edge, beside the strip, and the
+# clock and reset go west along its north edge. A pin's centre lies half its
+# length inside the L, so that its shape does not reach into the notch.
+set pin_pitch 4.2
+set corner_space 10.0
+set y [snap [expr {$notch_height - $corner_space}] 0.42 down]
+foreach port $sample_pins {
+  place_pin -pin_name $port -layer Metal3 -location [list [expr {$notch_width + 0.4}] $y] -pin_size {0.8 0.2}
+  set y [expr {$y - $pin_pitch}]
+}
+set x [snap [expr {$notch_width - $corner_space}] $site_width down]
+foreach port $core_pins {
+  place_pin -pin_name $port -layer Metal2 -location [list $x [expr {$notch_height + 0.4}]] -pin_size {0.2 0.8}
+  set x [expr {$x - 4 * $pin_pitch}]
+}
+
+# Place the other groups on their edges
+# The register port and epoch tick take the east edge beside the band, the
+# dump stream the north edge above the ring SRAMs, and the test ports the
+# west edge beside the band.
+set pin_margin 10.0
+set east_low [expr {$tile_height + $pin_margin}]
+set east_high [expr {($tile_count == 6 ? $tile_south : $height) - $pin_margin}]
+set west_low [expr {$notch_height + $pin_margin}]
+set west_high [expr {($tile_count == 4 ? $height : $tile_south) - $pin_margin}]
+lassign [dict get $sram_box 5] north_low - north_high -
+set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$east_high
+set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
+set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# Report the floorplan
+# The top's utilization counts its cells and SRAMs against the L less the
+# tile footprints.
+lassign [top_areas] cell_area sram_area top_area
+set growth [expr {1.0 + $::env(AREA_GROWTH) / 100.0}]
+
+set report [open $results/reports/2_1_floorplan.txt w]
+foreach {label value} [list \
+  tile_um [format "%.2f x %.2f" $tile_width $tile_height] \
+  outline_um [format "%.2f x %.2f" $width $height] \
+  notch_um [format "%.2f x %.2f" $notch_width $notch_height] \
+  l_area_um2 [format %.0f [expr {$width * $height - $notch_width * $notch_height}]] \
+  top_area_um2 [format %.0f $top_area] \
+  band_east_um [format %.2f $band_east] \
+  band_west_um [format %.2f $band_west] \
+  south_reach_um [format %.2f [expr {$tile_height - $notch_height}]] \
+  sample_strip_um [format %.2f [expr {[lindex [dict get $tile_box S0] 0] - $notch_width}]] \
+  tile_channels_um [join $channel_widths ", "] \
+  sram_channels_um [join $channel_heights ", "] \
+  sram_gaps_um [join $gap_heights ", "] \
+  sram_to_band_um [format %.2f [expr {$column_bottom - $tile_south}]] \
+  sram_column_um [format "%.2f to %.2f" $column_bottom [lindex [dict get $sram_box 5] 3]] \
+  cell_area_um2 [format %.0f $cell_area] \
+  sram_area_um2 [format %.0f $sram_area] \
+  utilization_target_pct $::env(TOP_UTILIZATION) \
+  utilization_pct [format %.1f [expr {100.0 * ($cell_area + $sram_area) / $top_area}]] \
+  utilization_grown_pct [format %.1f [expr {100.0 * ($cell_area * $growth + $sram_area) / $top_area}]]] {
+  puts "floorplan: $label $value"
+  puts $report "$label\t$value"
+}
+close $report
+
+save_stage 2_1_floorplan
