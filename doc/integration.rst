@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Hollandite-OLT is delivered as one hard block, ``olt_top``, with its six
+Hollandite-OLT is delivered as one hard block, ``olt_top``, with its five
 tracking tiles and six SRAMs inside. This note tells you what the block needs
 from the chip around it. Ports and registers are in the interface document
 (Hollandite-OLT interface), and the function in the specification

@@ -3,14 +3,14 @@ Hollandite-OLT specification
 
 Hollandite-OLT is an open-loop tracker for the Galileo E5 AltBOC signal, built
 for a low-orbit radio-occultation receiver. During an occultation it follows up
-to six setting or rising satellites through the lower atmosphere, where closed
+to five setting or rising satellites through the lower atmosphere, where closed
 tracking loops lose lock. Its carrier and code NCOs follow a Doppler model that
 the host supplies, epoch by epoch, and it reports correlator sums and an
 unwrapped carrier phase for each channel and epoch.
 
 The block is hardened on IHP SG13G2 at 140 MHz. Each channel is one hardened
-tile, ``olt_tile``, and ``NUM_TILES`` copies (4 to 6, default 6) sit under the
-top level, ``olt_top``. The tiles do all the per-sample work. The top feeds them
+tile, ``olt_tile``, and ``NUM_TILES`` copies (4 to 6, set to 5, see "Tile
+count" below) sit under the top level, ``olt_top``. The tiles do all the per-sample work. The top feeds them
 samples and model words, collects their sums once per epoch, turns the pilot
 prompt sums into carrier phase, and buffers the results for the SoC's DMA.
 
@@ -481,6 +481,37 @@ An epoch's work ends within 1,400 cycles, counted from the tagged sample at the
 sample port to the last word of that epoch's last record leaving the dump port
 with ``dump_ready`` held high.
 
+Tile count
+----------
+
+The requirements plan about 103,000 placed cells for the whole block and
+accept 4 to 6 tiles, with the channel count following the tile count. The first
+synthesis (commit 77c103b) gave 17,062 cells for the tile and 11,393 standard
+cells for the top, and the tile's first placement held 18,747 cells. With the
+top's placement taken as 10% over its synthesis, the totals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_TILES
+     - placed cells, estimate
+     - against 103,000
+   * - 4
+     - 87,500
+     - -15%
+   * - 5
+     - 106,300
+     - +3%
+   * - 6
+     - 125,000
+     - +21%
+
+``NUM_TILES`` is therefore 5, and the tracker follows up to five satellites. The
+tile in the northeast corner of the plan's floorplan (E0) is the one left out.
+The tile is larger than the plan's first estimate (0.667 mm2 against 0.47 mm2
+at 58%), because the estimate left out the scan flops, so the outline is
+derived again from the tile's size (Hollandite-OLT floorplan).
+
 Sample pipeline
 ---------------
 
@@ -525,7 +556,7 @@ Memories
 Two single-port 256x64 SRAMs hold the carrier model and the code model, 32
 slots per channel at address channel x 32 + slot. Four two-port 256x32 SRAMs
 form one 1,024-word dump ring, written on port A and read on port B. The ring
-holds six full epochs of six channels (936 words).
+holds seven full epochs of five channels (910 words), and six of six.
 
 The SRAMs' clock-to-output is about 5.3 ns at the slow corner, three quarters
 of the period. Read data goes into a register placed at the macro's output pins

@@ -194,13 +194,13 @@ Runs
      - what it checks
      - review finding
    * - ``workload``
-     - six channels tracking through a sustained stream, records compared
+     - every channel tracking through a sustained stream, records compared
        with the model, starts at arbitrary chips and across rollovers; prints
        ``FIGURE epoch_cycles`` and fails above 1,400; gives the activity for
        full-load power
      - DR-10
    * - ``two_channel``
-     - two of six channels tracking; activity for the two-channel power
+     - two of the five channels tracking; activity for the two-channel power
      - DR-10
    * - ``idle``
      - all channels disabled, no record; activity for idle power

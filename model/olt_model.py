@@ -2,7 +2,7 @@
 
 import math
 
-NUM_TILES = 6
+NUM_TILES = 5
 CODE_LENGTH = 10230
 GUARD_CYCLES = 1400
 INTERVAL_MIN = 1400
@@ -10,6 +10,7 @@ INTERVAL_RESET = 61380
 RING_WORDS = 1024
 RECORD_WORDS = 26
 ID_VALUE = 0x4F4C0100 + NUM_TILES
+CHANNEL_MASK = (1 << NUM_TILES) - 1
 
 M16 = 0xFFFF
 M28 = 0xFFFFFFF
@@ -634,7 +635,7 @@ class Model:
     def write(self, addr, data):
         data &= M32
         if addr == CHAN_ENABLE:
-            self.enable = data & ((1 << NUM_TILES) - 1)
+            self.enable = data & CHANNEL_MASK
             for t, tile in enumerate(self.tiles):
                 if not (self.enable >> t) & 1:
                     if tile.loaded:

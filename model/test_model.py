@@ -200,8 +200,8 @@ def enable_at_boundary(mc):
 
 
 def drop_at_threshold(mc):
-    case = mc.Case("bad_drop", 14000, 2, channels=range(6))
-    mc.standard_setup(case, range(6), 12, 2000)
+    case = mc.Case("bad_drop", 14000, 2, channels=range(m.NUM_TILES))
+    mc.standard_setup(case, range(m.NUM_TILES), 12, 2000)
     boundary = case.mark(case.next_valid(300))
     for k in range(8):
         boundary = case.mark(case.next_valid(boundary + 1500))

@@ -1,7 +1,7 @@
 // Hollandite-OLT top level
 
 module olt_top #(
-  parameter int NUM_TILES = 6
+  parameter int NUM_TILES = 5
 ) (
   input  logic [3:0]               smp_i,
   input  logic [3:0]               smp_q,

@@ -271,9 +271,15 @@ module smp_feeder #(
 
   // Check that a sample reaches the tile pins two edges after the port
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_check
-    a_tag_two_edges : assert property (
+    // Written forward from the port, so that a start from any register state
+    // gives no false failure before the first sample
+    a_sample_two_edges : assert property (
       @(posedge clk) disable iff (!rst_n)
-      tile_smp_epoch[t] |-> $past(smp_valid, 2) && (tile_smp_i[t] == $past(smp_i, 2)) && (tile_smp_q[t] == $past(smp_q, 2))
+      $past(rst_n, 2) && $past(smp_valid, 2) |-> tile_smp_valid[t] && (tile_smp_i[t] == $past(smp_i, 2)) && (tile_smp_q[t] == $past(smp_q, 2))
+    );
+    a_tag_with_sample : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      tile_smp_epoch[t] |-> tile_smp_valid[t]
     );
     a_valid_two_edges : assert property (
       @(posedge clk) disable iff (!rst_n)
