@@ -67,3 +67,6 @@ clean:
 	rm -rf $(BUILD)/olt_tile $(BUILD)/olt_top
 
 .PHONY: all synth-top early-tile early-top ci-flow clean
+
+# Continuous integration
+include ci.mk

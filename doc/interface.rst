@@ -8,8 +8,10 @@ function behind it is in the specification (Hollandite-OLT specification).
 Top-level ports
 ---------------
 
-All data ports are synchronous to the clock named in the table. Every input is
-taken into a register at the port, and every output comes from one.
+All data ports are synchronous to the clock named in the table. Every output
+comes from a register at the port, and every input is taken into one, except
+``dump_ready``, which loads the dump port's output register directly, as a
+valid/ready port needs.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +191,12 @@ the other side's lines are cleared only by its own reset.
        a register is then made once on the reset state. A write to a model
        memory is made twice with the same data.
    * - core reset after the acknowledge reached the port
-     - The access is complete. The handshake ends normally.
+     - The access is complete. The handshake ends normally. A core reset that
+       begins up to two register cycles before ``reg_ack`` rises ends the same
+       way, because the port learns of the reset through two synchronizer
+       stages: the access completes and the reset then clears what it wrote
+       to a register. After its reset the core takes no request for 16
+       cycles, so such an access is never performed twice.
    * - register reset, no request
      - ``reg_ack`` is low. After the reset ends, the port takes no request until
        it has seen the core idle through its refilled synchronizers, 4 register

@@ -1,0 +1,27 @@
+# Continuous integration
+
+CI_DIR := $(BUILD)/ci
+
+# Tile count, as the top's RTL sets it
+NUM_TILES := $(shell sed -n 's/.*parameter int NUM_TILES = \([0-9]*\).*/\1/p' rtl/top/olt_top.sv)
+
+ci: ci-model ci-function ci-flow ci-clock-gating
+
+# Model tests, and the committed cases against a fresh generation
+ci-model:
+	$(PYTHON) model/test_model.py
+	rm -rf $(CI_DIR)/cases
+	$(PYTHON) model/make_cases.py --out $(CI_DIR)/cases
+	diff -r $(CI_DIR)/cases tests/cases
+	@echo "ci: committed cases equal a fresh generation"
+
+# Testbench and mutants on the RTL, at both levels
+ci-function:
+	$(SIGNOFF) run signoff/olt_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff_top
+	$(SIGNOFF) run signoff/olt_tile.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff_tile
+
+# Share of flops behind a clock gate, from the synthesized netlists
+ci-clock-gating: $(TILE_NETLIST) $(TOP_NETLIST)
+	$(PYTHON) scripts/clock_gating.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST) --tiles $(NUM_TILES)
+
+.PHONY: ci ci-model ci-function ci-clock-gating
