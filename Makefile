@@ -61,7 +61,7 @@ early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/olt_top.toml --early $<
 
 # The part of the flow that runs on every landing
-ci-flow: place-tile equiv-tile early-tile early-top check-floorplan
+ci-flow: place-tile equiv-tile early-tile early-top check-floorplan check-floorplan-top
 
 clean:
 	rm -rf $(BUILD)/olt_tile $(BUILD)/olt_top

@@ -29,14 +29,19 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test mode
 # Functional sign-off holds scan_en and test_mode low, shift mode holds them
-# high. The layout flow sets SDC_TEST_PORTS=free to leave both free in the
+# high. The layout flow sets SDC_TEST_PORTS=free to leave scan_en free in the
 # functional mode, so that shift paths get hold repair in the same pass.
 set test_ports held
 if {[info exists ::env(SDC_TEST_PORTS)]} { set test_ports $::env(SDC_TEST_PORTS) }
+if {$test_ports ni {held free}} { error "olt_tile.sdc: unknown test port setting $test_ports" }
 if {$sdc_mode eq "shift"} {
   # Shift: the tester holds scan_en and test_mode high
   set_case_analysis 1 [get_ports {scan_en test_mode}]
-} elseif {$test_ports ne "free"} {
+} elseif {$test_ports eq "free"} {
+  # Layout: test_mode stays low, because it only forces the clock gates open
+  # for the tester and is static otherwise
+  set_case_analysis 0 [get_ports test_mode]
+} else {
   # Functional operation: scan_en and test_mode stay low
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -80,3 +85,14 @@ set_output_delay {*}$outside -max [expr {$bus_share * $core_period}] [get_ports 
 set_output_delay {*}$outside -min 0.0 [get_ports ctl_rdata*]
 set_output_delay {*}$outside -max [expr {$scan_share * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+if {$sdc_mode eq "func" && $test_ports eq "free"} {
+  # Scan enable in layout. It switches only between shift and capture, at the
+  # 25 MHz shift clock, so it takes the shift mode's budget of 40% of that
+  # period outside and the rest up to every scan flop, as at the top. Hold
+  # stays at the core clock's edge.
+  set shift_period 40.0
+  set_input_delay {*}$outside -max [expr {$scan_share * $shift_period}] [get_ports scan_en]
+  # Scan enable: one shift period from the tester's edge to every scan flop
+  set_max_delay $shift_period -from [get_ports scan_en]
+}

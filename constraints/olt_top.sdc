@@ -33,14 +33,20 @@ set_timing_derate -late 1.05 -net_delay
 
 # Test mode
 # Functional sign-off holds scan_en and test_mode low, shift mode holds them
-# high. The layout flow sets SDC_TEST_PORTS=free to leave both free in the
+# high. The layout flow sets SDC_TEST_PORTS=free to leave scan_en free in the
 # functional mode, so that shift paths get hold repair in the same pass.
 set test_ports held
 if {[info exists ::env(SDC_TEST_PORTS)]} { set test_ports $::env(SDC_TEST_PORTS) }
+if {$test_ports ni {held free}} { error "olt_top.sdc: unknown test port setting $test_ports" }
 if {$sdc_mode eq "shift"} {
   # Shift: the tester holds scan_en and test_mode high
   set_case_analysis 1 [get_ports {scan_en test_mode}]
-} elseif {$test_ports ne "free"} {
+} elseif {$test_ports eq "free"} {
+  # Layout: test_mode stays low. It only selects the reset bypass and the
+  # clock gates' test enable, and left free it would time the tester's port
+  # into the tiles' resets at the core clock.
+  set_case_analysis 0 [get_ports test_mode]
+} else {
   # Functional operation: scan_en and test_mode stay low
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -94,6 +100,17 @@ if {$sdc_mode eq "func"} {
   set_input_delay {*}$reg -min 0.0 $reg_scan_in
   set_output_delay {*}$reg -max [expr {0.4 * $reg_period}] $reg_scan_out
   set_output_delay {*}$reg -min 0.0 $reg_scan_out
+
+  if {$test_ports eq "free"} {
+    # Scan enable in layout. It switches only between shift and capture, at
+    # the 25 MHz shift clock, so it takes the shift mode's port budget of 40%
+    # of that period outside and the rest up to every scan flop and tile pin,
+    # in place of one core period. Hold stays at the core clock's edge.
+    set shift_period 40.0
+    set_input_delay {*}$core -max [expr {0.4 * $shift_period}] [get_ports scan_en]
+    # Scan enable: one shift period from the tester's edge to every scan flop
+    set_max_delay $shift_period -from [get_ports scan_en]
+  }
 } else {
   # Every port takes 40% of the shift period. The resets come straight from
   # their ports in test mode, timed as data of their own domain.

@@ -3,26 +3,27 @@ Hollandite-OLT floorplan
 
 ``olt_top`` is an L-shaped block. Its outline is a rectangle of aspect 1.4
 whose southwest corner is cut away for the front-end decimator, the notch
-taking 40% of the width and 45% of the height. The six tracking tiles line the
-outer edges of the L. The top's own logic fills a band that runs through the
-middle of the L along both inner edges of the notch, and a block above the band
-that holds the six SRAMs in one column. Every tile faces the band with its pin
-edge, so the broadcast sample bus, the control bus and the dump return path
-stay in the band.
+taking 40% of the width and 45% of the height. The five tracking tiles line the
+outer edges of the L, two in the west arm and three in the south arm. The top's
+own logic fills a band that runs through the middle of the L along both inner
+edges of the notch, and a block above the band, east of the west tiles, that
+holds the six SRAMs in one column. Every tile faces the band with its pin edge,
+so the broadcast sample bus, the control bus and the dump return path stay in
+the band.
 
-You build the floorplan and power grid with ``make floorplan-top``, the
-placement with ``make place-top`` and the pictures with ``make picture-top``.
-The scripts are in ``flow/top/`` and their settings in ``flow/top.mk``. They
-find every tile, SRAM and port by query and derive every size from the tile's
-LEF, so a new tile size or a new netlist needs no edit.
+You build the tile's views with ``make views-tile``, the floorplan and power
+grid with ``make floorplan-top``, the placement with ``make place-top``, a
+trial global route with ``make route-trial-top``, the pictures with ``make
+picture-top`` and the floorplan check with ``make check-floorplan-top``. Each
+target builds what it needs first. The scripts are in ``flow/top/`` and their
+settings in ``flow/top.mk``. They find every tile, SRAM and port by query and
+derive every size from the tile's LEF, so a new tile size or a new netlist
+needs no edit.
 
-The figures below are for six tiles. They come from these rules run on the
-synthesized top netlist, with a LEF abstract and a slow-corner timing view of
-the tile written from the tile's placed database
-(``build/olt_tile/3_4_place.odb``), because the tile's own views did not exist
-yet. They are estimates until the rules are run again with those views. The
-stage reports are ``build/olt_top/reports/2_1_floorplan.txt`` and
-``build/olt_top/reports/3_4_place.rpt``.
+The figures below are for five tiles, from these targets run on the
+synthesized top netlist. The tile's views were written from its placed
+database, so every figure of the top is an estimate until the views are
+written again from the routed tile.
 
 Tile
 ----
@@ -40,6 +41,60 @@ rails under the rows and Metal4 stripes 2.2 um wide, VDD and VSS alternating
 every 25.2 um over the full height of the tile. The stripes are the tile's
 supply pins, and they must stay upright so that the top's Metal5 straps cross
 them, which is why no tile is ever turned by 90 degrees.
+
+.. list-table:: Tile after placement (``make place-tile``, report
+   ``build/olt_tile/reports/3_4_place.rpt``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells
+     - 18,637
+   * - cell area
+     - 348,370 um2, 52.3% of the die
+   * - worst slack, slow corner
+     - +0.513 ns
+   * - total negative slack
+     - 0
+
+Views of the tile
+-----------------
+
+The top reads the tile through a LEF abstract and one Liberty view a corner,
+which ``make views-tile`` writes to ``build/olt_tile/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - abstract
+     - ``olt_tile.lef``
+     - outline, signal pins on Metal2, Metal4 supply stripes, Metal1 to Metal4
+       blocked over the whole outline
+   * - slow corner
+     - ``olt_tile_slow.lib``
+     - 1.08 V, 125 C
+   * - fast corner
+     - ``olt_tile_fast.lib``
+     - 1.32 V, -40 C
+   * - typical corner
+     - ``olt_tile_typ.lib``
+     - 1.20 V, 25 C
+
+Each timing view is written in a session of its own, with only that corner's
+cells loaded. With several corners loaded, every view would take the slow
+corner's clock-to-output and hide hold misses at the top. The constraints are
+read without their ``set_driving_cell`` lines, because a driver on the clock
+port adds its delay to every arc of the view.
+
+The views are written from the latest stage named in ``TILE_VIEW_STAGE``
+(``flow/tile.mk``), now the placed tile (``3_4_place``). They are therefore
+estimates: the clocks are ideal, so no arc holds the tile's clock latency,
+and the wires are estimated from the placement. Set ``TILE_VIEW_STAGE`` to the
+routed stage once the tile is routed, and the top's targets rebuild from the
+new views.
 
 Outline
 -------
@@ -59,8 +114,9 @@ is 60% of the width. The steps are:
    which gives 1,291.20 x 1,039.50 um.
 #. The west arm holds W0, W1 and one channel in 1,257.60 of the notch's
    1,291.20 um.
-#. The band is the height left between the tiles. East of the inner corner it
-   is 2,305.80 - 2 x 1,077.30 = 151.20 um, and west of it
+#. The band is the height left between the south tiles and the lower edges of
+   the west tiles. East of the inner corner it is
+   2,305.80 - 2 x 1,077.30 = 151.20 um, and west of it
    2,305.80 - 1,077.30 - 1,039.50 = 189.00 um. The south tiles reach 37.80 um
    above the notch.
 
@@ -69,39 +125,47 @@ inside the block and the sample pins sit on real edges of the die. The rows
 keep one row height and ten sites (3.78 and 4.80 um) from every edge, so that
 no rail lies on the die's edge. The tiles reach out to the die's edges.
 
-.. list-table:: Area of the top, after placement
+The outline is the same for five and six tiles, because the south arm's three
+tiles set the width and the aspect sets the height. Leaving out the northeast
+tile therefore adds its footprint to the top's share of the die.
+
+.. list-table:: Area of the top, after placement (``make place-top``, log
+   ``build/olt_top/logs/3_place.log``)
    :header-rows: 1
 
    * - item
      - um2
    * - L (3,228.00 x 2,305.80 less the notch)
      - 6,100,920
-   * - six tiles
-     - 3,999,283
+   * - five tiles
+     - 3,332,735
    * - the top's share
-     - 2,101,638
+     - 2,768,185
    * - the top's cells, scan flops and buffers included
-     - 269,547
+     - 260,029
    * - SRAMs
      - 571,428
    * - utilization (cells and SRAMs over the top's share)
-     - 40.0%
+     - 30.0%
 
-The target is 52%. At the top's present area the L would have to shrink to
-leave the top 1,617,260 um2, and with three tiles across the south arm and a
-band of at least 145 um east of the corner this is possible only with a tile of
-at most about 491,000 um2 (about 531 x 925 um). With the present tile the top
-stays at 40.0%, which is a miss against the target until the tile shrinks.
+The utilization misses the 52% target. The cause is the tile's size: with
+tiles of 666,547 um2, the three tiles of the south arm fix the outline, and
+the top's share is whatever the tiles leave. With six tiles, 52% would need
+a share of 1,617,260 um2, and with three tiles across the south arm and a
+band of at least 145 um east of the corner this is possible only with a tile
+of at most about 491,000 um2 (about 531 x 925 um). With five tiles the share
+grows by the northeast tile's footprint, and the top sits at 30.0%. The
+target stays missed until the tile shrinks to that size.
 
 Arrangement
 -----------
 
 Tile t takes the t-th place in the order of the data flow along the band, from
-the west edge to the east edge: the west tiles, the south tiles from the inner
-corner eastwards, then the northeast tile. The dump collector reads the tiles
-in channel order, so its return path runs along the band in the same order.
-Orientation N leaves a tile's pins on its south edge, and FS mirrors them to
-its north edge. Coordinates are the lower left and upper right corners in um.
+the west edge to the east edge: the west tiles, then the south tiles from the
+inner corner eastwards. The dump collector reads the tiles in channel order,
+so its return path runs along the band in the same order. Orientation N leaves
+a tile's pins on its south edge, and FS mirrors them to its north edge.
+Coordinates are the lower left and upper right corners in um.
 
 .. list-table:: Tiles
    :header-rows: 1
@@ -136,21 +200,16 @@ its north edge. Coordinates are the lower left and upper right corners in um.
      - FS
      - 2,609.28, 0.00
      - 3,228.00, 1,077.30
-   * - E0
-     - ``g_tile[5].u_tile``
-     - N
-     - 2,609.28, 1,228.50
-     - 3,228.00, 2,305.80
 
-With fewer than six tiles E0 is dropped first and then W0. The south arm still
-holds three tiles and sets the width, so the outline stays the same and the
-top's share of it grows. With five tiles it is 2,768,185 um2, and the top,
-with 259,349 um2 of cells after placement, is at 30.0%.
+The floorplan takes 4 to 6 tiles. A sixth tile takes the northeast place E0,
+above S2 and against the north edge with orientation N, and with four tiles W0
+is left out as well.
 
-The SRAMs stand in one column between W1 and E0, centred in that block, in
+The SRAMs stand in one column, centred between W1 and the east edge, in
 back-to-back pairs of N under FS. An SRAM has all its pins on the bottom edge
-of its own outline, so each pin edge faces a logic channel. The lowest SRAM faces the band and the highest
-faces a strip under the dump pins at the north edge.
+of its own outline, so each pin edge faces a logic channel. The lowest SRAM
+faces the band and the highest faces a strip under the dump pins at the north
+edge.
 
 .. list-table:: SRAMs, from the band upwards
    :header-rows: 1
@@ -164,44 +223,45 @@ faces a strip under the dump pins at the north edge.
    * - carrier model
      - ``u_mdl_feeder.u_mdl_carrier.u_macro``
      - N
-     - 1,541.28, 1,288.98
-     - 2,325.76, 1,407.76
+     - 1,850.40, 1,288.98
+     - 2,634.88, 1,407.76
      - the band
    * - code model
      - ``u_mdl_feeder.u_mdl_code.u_macro``
      - FS
-     - 1,541.28, 1,409.94
-     - 2,325.76, 1,528.72
+     - 1,850.40, 1,409.94
+     - 2,634.88, 1,528.72
      - channel A
    * - dump ring, bank 0
      - ``u_dump_ring.g_bank[0].u_ring.u_macro``
      - N
-     - 1,582.08, 1,602.72
-     - 2,284.91, 1,739.69
+     - 1,891.20, 1,602.72
+     - 2,594.03, 1,739.69
      - channel A
    * - dump ring, bank 1
      - ``u_dump_ring.g_bank[1].u_ring.u_macro``
      - FS
-     - 1,582.08, 1,742.58
-     - 2,284.91, 1,879.55
+     - 1,891.20, 1,742.58
+     - 2,594.03, 1,879.55
      - channel B
    * - dump ring, bank 2
      - ``u_dump_ring.g_bank[2].u_ring.u_macro``
      - N
-     - 1,582.08, 1,954.26
-     - 2,284.91, 2,091.23
+     - 1,891.20, 1,954.26
+     - 2,594.03, 2,091.23
      - channel B
    * - dump ring, bank 3
      - ``u_dump_ring.g_bank[3].u_ring.u_macro``
      - FS
-     - 1,582.08, 2,094.12
-     - 2,284.91, 2,231.09
+     - 1,891.20, 2,094.12
+     - 2,594.03, 2,231.09
      - north strip
 
 Channels and band
 -----------------
 
-.. list-table::
+.. list-table:: Spaces of the floorplan (``make floorplan-top``, report
+   ``build/olt_top/reports/2_1_floorplan.txt``)
    :header-rows: 1
 
    * - space
@@ -235,9 +295,10 @@ back-to-back gaps take 793.4 um of the 1,077.30 um, and the rest is shared
 equally by the two channels, the north strip and the space above the band,
 with 33 um as the least. A pin channel takes the read registers and tie cells
 of both SRAMs that face it, and its two ends carry all their pin wires.
-Channels held at 33 um overflowed at those ends:
+Channels held at 33 um overflowed at those ends. This comparison was made with
+six tiles and has not been repeated, since the column is the same with five:
 
-.. list-table:: Pin channels, same netlist and tile abstract
+.. list-table:: Pin channels, six tiles, same netlist and tile abstract
    :header-rows: 1
 
    * - channels
@@ -274,7 +335,7 @@ Pins
    * - register port and epoch tick
      - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``epoch_tick``
      - east
-     - beside the band, 10 um clear of the tiles
+     - from 10 um above S2, beside the band
    * - dump stream
      - ``dump_data``, ``dump_valid``, ``dump_last``, ``dump_ready``
      - north
@@ -284,9 +345,9 @@ Pins
      - west
      - beside the band, 10 um clear of the notch and of W0
 
-The sample pins lie within 150 um of the inner corner. Horizontal edges take
-their pins on Metal2 and vertical edges on Metal3. The floorplan stops if a
-port belongs to no group.
+The sample, core clock and core reset pins must lie within 150 um of the inner
+corner. Horizontal edges take their pins on Metal2 and vertical edges on
+Metal3. The floorplan stops if a port belongs to no group.
 
 Power grid
 ----------
@@ -317,14 +378,16 @@ Power grid
 the straps over the SRAMs are close enough to land on both in either
 orientation. Both SRAM supplies are joined to VDD. The top routes its signals
 on Metal1 to Metal5 and the tile on Metal1 to Metal4. The grid stage stops if
-a supply pin of a macro meets no via of the grid. In the run above, all 30
-supply pins of the six tiles and six SRAMs met the grid on every shape.
+a supply pin of a macro meets no via of the grid. With five tiles, all 28
+supply pins of the tiles and SRAMs met the grid (``make floorplan-top``, log
+``build/olt_top/logs/2_2_pdn.log``).
 
 The static drop is 3% per rail, shared out as 1.5% inside a tile, from its
 Metal4 pins, and 1.5% in the top, from its TopMetal2 pins to every cell and
-macro pin. A trial analysis of the top's grid, fed over all its TopMetal2
-stripes, with 30 mW taken for each tile and 12.4 mW for the top's own cells and
-SRAMs at the default activity, gave 0.26% on VDD and 0.52% on VSS. Both powers
+macro pin. A trial analysis of the top's grid with six tiles, fed over all its
+TopMetal2 stripes, with 30 mW taken for each tile and 12.4 mW for the top's
+own cells and SRAMs at the default activity, gave 0.26% on VDD and 0.52% on
+VSS. It has not been repeated for five tiles, which draw less. Both powers
 are estimates, and the drop from the workload's activity is left to sign-off.
 
 Placement
@@ -346,32 +409,101 @@ in these steps:
    5% derates, then slew, load and fanout repair, legalization and the timing
    report at the slow corner.
 
-Placement holds ``scan_en`` and ``test_mode`` low, as functional sign-off
-does. Left free, both are timed at the core clock, where ``scan_en`` has 4.3 ns
-to reach every scan flop across the die and ``test_mode`` reaches the tiles'
-resets through the reset bypass. That reading gave a worst slack of -8.92 ns,
-on paths from ports that only the tester changes, at the 40 ns shift clock.
+The layout reads the functional mode with the test ports set for layout
+(``SDC_TEST_PORTS=free``), at both levels. ``test_mode`` is held low, because
+it only selects the reset bypass and the clock gates' test enable. ``scan_en``
+stays free, so that the shift paths through the scan flops are timed and get
+hold repair, but it has the shift mode's budget: its input delay is 40% of the
+40 ns shift period, and a maximum delay of one shift period runs from the port
+to every scan flop and tile pin. Timed at the core clock instead, both ports
+gave a worst slack of -8.92 ns on paths that only the tester changes.
+Sign-off's functional and shift modes hold both ports by case analysis as
+before.
 
-.. list-table:: Placement results, slow corner, functional mode
+.. list-table:: Top after placement, slow corner, functional mode
    :header-rows: 1
 
    * - figure
      - value
-   * - worst slack after placement (target -0.357 ns, 5% of the period)
-     - +0.043 ns
-   * - total negative slack
-     - 0
+     - target, report
+   * - placed standard cells
+     - 14,618, and 11 macros
+     - ``make check-floorplan-top``
+   * - placed cells with the five tiles (5 x 18,637 + 14,618)
+     - 107,803
+     - 103,000 planned
+   * - worst slack after placement
+     - -0.301 ns
+     - -0.357 ns (5% of the period), ``build/olt_top/reports/3_4_place.rpt``
+   * - total negative slack after placement
+     - -4.825 ns
+     - ``build/olt_top/reports/3_4_place.rpt``
    * - worst slack after a trial global route
-     - +0.544 ns
+     - +0.242 ns, total negative slack 0
+     - ``build/olt_top/reports/3_5_route_trial.rpt``
+   * - worst hold slack after a trial global route, before hold repair
+     - -0.643 ns
+     - ``build/olt_top/reports/3_5_route_trial.rpt``
    * - global-route overflow
-     - 33 tracks on 29 gcell edges
+     - 6 tracks on 6 gcell edges
+     - ``build/olt_top/logs/3_5_route_trial.log``
+   * - worst slack from ``scan_en``
+     - +12.28 ns, to W1's ``scan_en``
+     - one shift period, ``build/olt_top/reports/3_4_place.rpt``
    * - unconstrained endpoints
      - 0
+     - ``build/olt_top/reports/3_4_place_unconstrained.rpt``
    * - macros inside the die, on the grid, unrotated and apart
-     - 12 of 12
+     - 11 of 11
+     - ``build/olt_top/logs/3_place.log``
 
-No path fails in the functional mode. The closest are the reset from the core
-synchronizer to W0's ``rst_n`` (+0.043 ns) and the dump FIFO's input
-(+0.047 ns). The placement stage stops on an illegal macro or an unconstrained
-endpoint. Clock tree, detailed routing and sign-off were not run on this
-floorplan.
+The failing paths after placement all start at the core reset synchronizer.
+They reach the dump FIFO's reset pins (recovery, -0.301 ns) and the ``rst_n``
+pins of W1 and W0 (-0.269 and -0.253 ns) through a chain of up to 38 buffers
+that slew repair strung along the reset net, which no timing repair has
+shortened yet, and the tile's view asks for ``rst_n`` at least 2.37 ns ahead
+of the clock. The same placement rerun with both test ports held low
+(``SDC_TEST_PORTS=held``) gave -1.076 ns on W1's ``rst_n``, so the failures
+follow from how the reset net is buffered, not from the test ports. The trial global route's estimate meets setup. Its hold misses are on
+the carrier model's data inputs, which need 0.96 ns of hold at the slow
+corner, and are left to hold repair after the clock tree. Clock tree, timing
+repair, detailed routing and sign-off were not run on this floorplan.
+
+Floorplan check
+---------------
+
+``make check-floorplan-top`` reads the placed DEF and the LEF files and checks
+the floorplan against these rules. It lists every finding, fails on any, and
+also fails if an input cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - utilization
+     - cells and SRAMs over the die less the tile footprints, between 25% and
+       the 52% target
+   * - orientation
+     - every tile and SRAM N or FS
+   * - pins
+     - sample bus, ``clk_core`` and ``rst_core_n`` on the notch's inner edges,
+       within 150 um of the inner corner; ``epoch_tick``, ``clk_reg``,
+       ``rst_reg_n`` and ``reg_*`` on the east edge; ``dump_*`` on the north
+       edge; ``scan_*`` and ``test_mode`` on the west edge
+   * - channels
+     - every channel between tiles side by side at most 40 um, and no tiles
+       overlapping
+   * - keep-outs
+     - no standard cell in a tile channel, in the notch or over a macro
+   * - layers
+     - signals up to Metal5 in the flow's settings and on the pins, the grid up
+       to TopMetal2
+
+The utilization is reported against the target and fails only outside the
+band. The top's share of the die is fixed by the tiles, not by its own area,
+so the figure moves only with the top's netlist and the tile's size. Under 25%
+the top has lost about half its cells, or the tile has grown by about a tenth
+in each direction, and the floorplan must be derived again. Over 52% at
+placement leaves no room for the clock tree and repair. The present run gives
+30.0% and passes, with the miss of the target reported.

@@ -49,6 +49,34 @@ $(TILE_DIR)/images/%.png: $(TILE_DIR)/%.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image_$*.log
 
+# Views for the top
+# The views are written from the placed tile for now, so they are estimates:
+# ideal clocks, no routing and wires estimated from the placement. Set
+# TILE_VIEW_STAGE to the routed stage once the tile is routed. Each corner's
+# timing view is written in a session of its own, because with several
+# corners loaded every view takes the slow corner's clock-to-output. The
+# constraints are read without set_driving_cell, whose delay on the clock
+# port would otherwise go into every arc.
+TILE_VIEW_STAGE := 3_4_place
+TILE_VIEWS := $(TILE_DIR)/views
+TILE_CORNERS := slow fast typ
+TILE_CORNER_LIB_slow := $(SLOW_LIB)
+TILE_CORNER_LIB_fast := $(FAST_LIB)
+TILE_CORNER_LIB_typ := $(TYP_LIB)
+TILE_LEF := $(TILE_VIEWS)/olt_tile.lef
+TILE_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/olt_tile_$(corner).lib)
+
+views-tile: $(TILE_LEF) $(TILE_LIBS)
+
+$(TILE_LEF): $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/tile/abstract.tcl
+	@mkdir -p $(@D) $(TILE_DIR)/logs
+	$(TILE_ENV) VIEW_SOURCE=$< VIEW_FILE=$@ $(PNR) flow/tile/abstract.tcl 2>&1 | tee $(TILE_DIR)/logs/views_lef.log
+
+$(TILE_VIEWS)/olt_tile_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/tile/timing_model.tcl $(TILE_FLOW_COMMON)
+	@mkdir -p $(@D) $(TILE_DIR)/logs
+	$(TILE_ENV) SDC_DRIVERS=0 VIEW_CORNER=$* VIEW_LIB=$(TILE_CORNER_LIB_$*) VIEW_SOURCE=$< VIEW_FILE=$@ \
+	$(PNR) flow/tile/timing_model.tcl 2>&1 | tee $(TILE_DIR)/logs/views_$*.log
+
 # Equivalence of the placed, stitched netlist with the RTL
 equiv-tile: $(TILE_DIR)/equivalence/pass
 
@@ -64,4 +92,4 @@ check-floorplan: $(TILE_DIR)/3_4_place.def
 		--utilization $(TILE_UTILIZATION) --growth $(TILE_GROWTH) --pin-edge south \
 		--chains 2 --max-layer $(TILE_MAX_LAYER) --limits signoff/olt_tile.limits.toml
 
-.PHONY: synth-tile floorplan-tile place-tile equiv-tile check-floorplan
+.PHONY: synth-tile floorplan-tile place-tile views-tile equiv-tile check-floorplan

@@ -4,10 +4,8 @@ TOP_DIR := $(BUILD)/olt_top
 TOP_NETLIST := $(TOP_DIR)/synth/olt_top.v
 TOP_SDC := constraints/olt_top.sdc
 
-# Views of the hardened tile
-TILE_VIEWS ?= $(BUILD)/olt_tile/views
-TILE_LEF ?= $(TILE_VIEWS)/olt_tile.lef
-TILE_SLOW_LIB ?= $(TILE_VIEWS)/olt_tile_slow.lib
+# Slow-corner view of the hardened tile, from the tile's flow
+TILE_SLOW_LIB := $(TILE_VIEWS)/olt_tile_slow.lib
 
 # Floorplan settings
 TOP_UTILIZATION := 52
@@ -52,14 +50,17 @@ $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/2_2_pdn.def &: $(TOP_DIR)/2_1_floorplan.odb fl
 	$(TOP_ENV) $(PNR) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/logs/2_2_pdn.log
 
 # Placement, scan stitching and the timing at the slow corner
-# Placement times the functional mode, with scan_en and test_mode held low.
-# Left free, both are timed at the core clock, and scan_en then has 4.3 ns to
-# reach every scan flop across the die, which it needs only at the shift
-# clock.
 place-top: $(TOP_DIR)/3_4_place.odb
 
-$(TOP_DIR)/3_4_place.odb $(TOP_DIR)/3_4_place.def &: $(TOP_DIR)/2_2_pdn.odb flow/top/place.tcl $(TOP_FLOW_COMMON) $(TILE_SLOW_LIB)
-	$(TOP_ENV) SDC_TEST_PORTS=held $(PNR) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/3_place.log
+$(TOP_DIR)/3_4_place.odb $(TOP_DIR)/3_4_place.def &: $(TOP_DIR)/2_2_pdn.odb flow/top/place.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
+	$(TOP_ENV) $(PNR) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/3_place.log
+
+# Trial global route of the placed top, for congestion and the slack on
+# routed wires
+route-trial-top: $(TOP_DIR)/reports/3_5_route_trial.rpt
+
+$(TOP_DIR)/reports/3_5_route_trial.rpt: $(TOP_DIR)/3_4_place.odb flow/top/route_trial.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
+	$(TOP_ENV) $(PNR) flow/top/route_trial.tcl 2>&1 | tee $(TOP_DIR)/logs/3_5_route_trial.log
 
 # Pictures of the floorplan and the placement
 picture-top: $(TOP_DIR)/images/2_2_pdn.png $(TOP_DIR)/images/3_4_place.png
@@ -69,4 +70,24 @@ $(TOP_DIR)/images/%.png: $(TOP_DIR)/%.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(SRAM_LEFS) $(TILE_LEF)" \
 	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image_$*.log
 
-.PHONY: floorplan-top place-top picture-top
+# Floorplan check of the placed top
+# The top's share of the die is fixed by the tiles, not by its own area, so
+# its utilization is reported against the target and fails only outside a
+# band. Under 25% the netlist has lost about half its cells or the tile has
+# grown by a tenth each way, and either needs a new floorplan. Over the target
+# at placement leaves no room for the clock tree and repair.
+TOP_UTILIZATION_FLOOR := 25
+TOP_MAX_CHANNEL := 40
+TOP_CORNER_REACH := 150
+TOP_PIN_EDGES := smp_*=notch clk_core=notch rst_core_n=notch epoch_tick=east clk_reg=east rst_reg_n=east \
+	reg_*=east dump_*=north scan_*=west test_mode=west
+
+check-floorplan-top: $(TOP_DIR)/3_4_place.def
+	$(PYTHON) scripts/check_floorplan_top.py --def $< \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_LEF),--lef $(lef)) --tile olt_tile \
+		--utilization $(TOP_UTILIZATION) --utilization-floor $(TOP_UTILIZATION_FLOOR) \
+		$(foreach rule,$(TOP_PIN_EDGES),--pin-edge '$(rule)') --corner-reach $(TOP_CORNER_REACH) \
+		--max-channel $(TOP_MAX_CHANNEL) --max-layer $(TOP_MAX_LAYER) \
+		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits signoff/olt_top.limits.toml
+
+.PHONY: floorplan-top place-top route-trial-top picture-top check-floorplan-top

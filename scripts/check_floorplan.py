@@ -13,12 +13,16 @@ SCAN_FLOP = "sg13g2_sdf*"
 PLAIN_FLOP = "sg13g2_df*"
 
 
+# Name on every line of progress, set by a script that reuses these checks
+PROGRAM = "check_floorplan"
+
+
 class CheckError(Exception):
     pass
 
 
 def report(message):
-    print("check_floorplan: " + message, flush=True)
+    print(PROGRAM + ": " + message, flush=True)
 
 
 def unescape(name):
@@ -70,11 +74,21 @@ def read_def(path):
     except OSError as error:
         raise CheckError(f"cannot read DEF {path}: {error}")
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
-    die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    die = re.search(r"DIEAREA\s+([^;]*);", text)
     if not units or not die:
         raise CheckError("the DEF has no units or die area")
     scale = float(units.group(1))
-    design = {"die": [int(value) / scale for value in die.groups()], "rows": [], "components": {},
+
+    # A die of two points is a rectangle, one of four or more a polygon
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    if len(points) < 4:
+        raise CheckError(f"the DEF's die area has {len(points)} points")
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    design = {"die": [min(xs), min(ys), max(xs), max(ys)], "outline": points, "rows": [], "components": {},
               "pins": {}, "nets": {}, "special_layers": set()}
 
     for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",

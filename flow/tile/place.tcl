@@ -5,7 +5,7 @@ load_stage 2_2_pdn
 set density 0.60
 
 # Place for wire length alone, to order the scan chains
-global_placement -density $density -skip_routability
+global_placement -density $density
 save_stage 3_1_place_scan
 
 # Stitch the chains by location

@@ -132,8 +132,9 @@ global_connect
 save_stage 3_4_place
 write_verilog $results/3_4_place.v
 
-# Timing at the slow corner, and the top's utilization
+# Timing at the slow corner, the scan enable's paths, and the top's utilization
 report_stage 3_4_place
+report_checks -from [get_ports scan_en] -path_delay max -format end -group_path_count 3 >> $results/reports/3_4_place.rpt
 lassign [top_areas] cell_area sram_area top_area
 puts [format "3_4_place: cells %.0f um2 and SRAMs %.0f um2 in %.0f um2, %.1f%% utilization" \
   $cell_area $sram_area $top_area [expr {100.0 * ($cell_area + $sram_area) / $top_area}]]
