@@ -33,3 +33,24 @@ loads a net. The placed and stitched netlist was proved equal to the RTL with
 The reset and ``scan_en`` nets come out of repair 11 and 12 buffer levels deep.
 They meet the fanout limit but are not balanced, which the clock and reset
 trees of the first full pass must address. Clocks are ideal here.
+
+A later run (commit 2d00e0f) removed a placement option that OpenROAD does
+not have and that made no room for wires in the placer. The placer then checks
+routability on its own without inflating cells. Scan ordering took 241 passes
+instead of 122, for 3.6% more wire length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 77c103b
+     - 2d00e0f
+   * - placed cells
+     - 18,747
+     - 18,637
+   * - cell area
+     - 348,773 um2
+     - 348,370 um2
+   * - worst setup slack
+     - +0.348 ns
+     - +0.513 ns

@@ -86,3 +86,36 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      - 241,767
      - 03_top_placement
+   * - 02b
+     - 2d00e0f
+     - tile
+     - global placement
+     - +0.513
+     - 0
+     -
+     -
+     -
+     - 348,370
+     - 02_tile_placement
+   * - 03d
+     - 2d00e0f
+     - top (5 tiles)
+     - global placement
+     - -0.301
+     - -4.825
+     -
+     -
+     -
+     - 260,029
+     - 03_top_placement
+   * - 03e
+     - 2d00e0f
+     - top (5 tiles)
+     - trial global route
+     - +0.242
+     - 0
+     -
+     - 6 tracks
+     -
+     - 260,029
+     - 03_top_placement

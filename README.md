@@ -19,21 +19,21 @@ figures have ideal clocks and no extracted parasitics.
 
 | target (requirements) | measured | source |
 | --- | --- | --- |
-| core clock 140 MHz, slow corner, setup uncertainty 215 ps, 5% OCV | tile placed WNS +0.348 ns; top placed WNS +0.076 ns | 77c103b, runs 02 and 03 |
+| core clock 140 MHz, slow corner, setup uncertainty 215 ps, 5% OCV | tile placed WNS +0.513 ns; top placed WNS -0.301 ns (reset net), +0.242 ns after a trial global route | 2d00e0f, runs 02b, 03d, 03e |
 | register clock 50 MHz, 600 ps uncertainty | constrained; no failing path at placement | run 03 |
 | hold at the fast corner, 50 ps | not yet measured (no clock tree) | open |
 | port budgets (sample 2.5 ns, tick 3.6 ns, dump 3.2 ns, register 9 ns) | in the constraints; early sign-off checks pass | `signoff --early`, runs 02 and 03 |
 | epoch's work within 1,400 cycles | 271 cycles | testbench workload run, 37f92cb |
 | L outline 1.4:1, notch 40% x 45% | 3,228.0 x 2,305.8 um, notch 1,291.2 x 1,039.5 um | run 03 |
-| tile utilization 58% | 54% at placement (final layout not yet built) | run 02 |
-| top utilization 52% | 29.4%, a miss | run 03, `signoff/pending` |
+| tile utilization 58% | 52.3% of the die at placement (final layout not yet built) | run 02b |
+| top utilization 52% | 30.0%, a miss | run 03d, `signoff/pending` |
 | channels between tiles at most 40 um | 20.16 um | run 03 |
 | routing layers: tile Metal1 to Metal4, top Metal1 to Metal5 | set in the flow and held by the CI floorplan check | run 02 |
 | static IR drop at most 3% per rail (1.5% per level) | not yet measured | open |
 | idle power at most 15% of full load | not yet measured | open |
 | two channels at most 45% of full load | not yet measured | open |
 | at least 90% of flops behind clock gates | 97.5% (tile 97.7%, top 96.4%) | `scripts/clock_gating.py` on the synthesized netlists |
-| about 103,000 placed cells | about 106,000 with five tiles (estimate) | run 01 |
+| about 103,000 placed cells | 107,803 with five tiles (5 x 18,637 + 14,618) | run 03d |
 
 ## Using the repository
 
