@@ -15,10 +15,10 @@ ci-model:
 	diff -r $(CI_DIR)/cases tests/cases
 	@echo "ci: committed cases equal a fresh generation"
 
-# Testbench and mutants on the RTL, at both levels
+# Testbench, coverage and mutants on the RTL, at both levels
 ci-function:
-	$(SIGNOFF) run signoff/olt_top.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff_top
-	$(SIGNOFF) run signoff/olt_tile.toml --only lock,design,bench,mutants -j 8 --out $(CI_DIR)/signoff_tile
+	$(SIGNOFF) run signoff/olt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_top
+	$(SIGNOFF) run signoff/olt_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_tile
 
 # Share of flops behind a clock gate, from the synthesized netlists
 ci-clock-gating: $(TILE_NETLIST) $(TOP_NETLIST)
