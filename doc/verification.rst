@@ -37,7 +37,7 @@ Testbench
      - ``olt_bench_pkg``
      - register addresses, epoch constants, the failure count and case paths
 
-The design stands once, with its default ``NUM_TILES`` of 6. The testbench
+The design stands once, with its default ``NUM_TILES`` of 5. The testbench
 sets no parameter, makes no hierarchical reference into the design and writes
 no file.
 
@@ -82,6 +82,33 @@ Each run reports its progress, then prints its figures and, as its last line,
 the first ``$error``. To see all failures of a run, add
 ``+verilator+error+limit+100``. The testbench prints the first 20 failures of
 a run and counts the rest.
+
+Reference model and cases
+-------------------------
+
+``model/olt_model.py`` is a bit-exact model of the block, written from the
+specification: the per-sample signal processing of each channel, the epoch
+rule cycle by cycle, the boundary decisions, the model feeder, the collector
+with its CORDIC and unwrap, and the dump ring. It computes its eight-phase,
+sine, cosine and arctangent tables from their formulas at import and fails if
+they differ from the specification's. ``model/test_model.py`` tests it.
+
+``model/make_cases.py`` builds the ten cases from a synthetic E5 signal of one
+satellite per channel (the model's own code generators, Doppler with a rate,
+and a residual against the host's model so that the phases wrap), with
+Gaussian noise, quantized to 4 bits. It reruns each case at six timing corners
+within the windows that the specification leaves open, and refuses a case
+whose expected output differs between them.
+
+The generator also keeps a coverage account and exits with an error, naming
+each gap, unless the ten runs together take every channel through primary-code
+rollovers both in mid-run and on its start sample, wrap and step each
+secondary code in both places, show every correlator all eight subcarrier
+phases, and show every full-band correlator all 128 entries of the eight-phase
+table. Start chips, start twelfths of a chip and secondary indices vary
+between runs for this, and one channel's code model carries a rate error so
+that it drifts across subcarrier boundaries. CI regenerates the cases and
+fails if they differ from the committed ones.
 
 Case files
 ----------

@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import collections
 import math
 import os
 import random
@@ -40,7 +41,7 @@ def chips_from_hex(text, length):
 # Satellite signal and the host's model of it
 
 class Satellite:
-    def __init__(self, prn, doppler, doppler_rate, residual, residual_rate, chips, phase,
+    def __init__(self, prn, doppler, doppler_rate, residual, residual_rate, early, phase,
                  spacing, noise_offset, code_error=0.004, phase_error=0.2):
         starts, aq_code, bq_code = PRN_CODES[prn]
         self.prn = prn
@@ -52,28 +53,45 @@ class Satellite:
         self.doppler_rate = doppler_rate
         self.residual = residual
         self.residual_rate = residual_rate
-        self.chips = chips
+        self.early = early
+        self.chips = early
         self.phase = phase
         self.spacing = round(spacing * 2 ** 32) & m.M32
         self.noise_offset = noise_offset
         self.code_error = code_error
         self.phase_error = phase_error
+        self.code_drift = 0.0
 
-    def centre(self, samples):
-        """Move the code phase within its twelfth of a chip so that neither the truth nor the replica
-        crosses a subcarrier eighth during the run.
+    def default_placement(self):
+        whole = math.floor(self.early)
+        return Placement(whole % m.CODE_LENGTH, math.floor(12 * (self.early - whole)), whole // m.CODE_LENGTH)
 
-        At 61.38 Msps every sample falls at the same offset within an eighth, so a crossing would
-        turn every sample's subcarrier phase at once and step the wide lane by a quarter cycle.
-        """
-        truth_drift = 2 * samples * self.doppler / CENTRE
-        replica_drift = 2 * samples * (self.doppler - self.residual) / CENTRE
-        error = 12 * self.code_error
-        offsets = [0, truth_drift, error, error + replica_drift]
-        if max(offsets) - min(offsets) > 0.9:
-            raise m.Refused(f"PRN {self.prn} drifts across a subcarrier eighth within the run")
-        offset = 0.5 - (max(offsets) + min(offsets)) / 2
-        self.chips = (math.floor(self.chips * 12) + offset) / 12
+    def place(self, anchor, end, placement):
+        """Put the early replica at the placement's chip, twelfth and period at sample anchor."""
+        self.code_drift = placement.drift
+        self.chips = 0.0
+        spacing = self.spacing / 2 ** 32
+        base = self.code_phase(anchor)
+
+        # Keep the truth and the replicas off the eighth boundaries where the drift allows. A crossing
+        # turns the E5a and E5b pilot sums 45 degrees apart, which the unwrap takes for whole cycles.
+        truth = [0.0] + [12 * (self.code_phase(n) - base) - 2 * (n - anchor) for n in (0, end)]
+        rate = 2 * (self.doppler - self.residual) / CENTRE + 12 * self.code_drift / FS
+        replica = [0.0, truth[1], rate * (end - anchor)]
+        spans = [(-12 * spacing * k, min(replica), max(replica)) for k in range(3)]
+        spans.append((-12 * (spacing + self.code_error), min(truth), max(truth)))
+
+        def margin(x):
+            worst = 1.0
+            for offset, low, high in spans:
+                low, high = offset + x + low, offset + x + high
+                crossed = math.floor(high) - math.floor(low)
+                worst = min(worst, -crossed if crossed else min(low - math.floor(low), math.ceil(high) - high))
+            return worst
+
+        x = max((n / 64 for n in range(2, 63)), key=margin)
+        early = placement.period * m.CODE_LENGTH + placement.chip + (placement.twelfth + x) / 12
+        self.chips = early - spacing - self.code_error - base
 
     def doppler_phase(self, n):
         t = n / FS
@@ -100,7 +118,7 @@ class Satellite:
         doppler = self.doppler - self.residual + rate * n / FS
         return [round(doppler / FS * 2 ** 32) & m.M32,
                 round(rate / FS ** 2 * 2 ** 64) & m.M32,
-                round(CHIP_RATE / FS * (1 + doppler / CENTRE) * 2 ** 32) & m.M32,
+                round((CHIP_RATE * (1 + doppler / CENTRE) + self.code_drift) / FS * 2 ** 32) & m.M32,
                 round(CHIP_RATE / FS * rate / CENTRE / FS * 2 ** 64) & m.M32]
 
     def start_values(self, n):
@@ -132,7 +150,8 @@ class Satellite:
 def satellites(residual_scale=1.0):
     """One satellite per channel, PRN t + 1 on channel t, with residuals that make the pilot phases wrap."""
     plan = [
-        # prn, Doppler, rate, residual, residual rate, code phase, carrier phase, spacing, noise offset
+        # prn, Doppler, rate, residual, residual rate, early code phase at the first start, carrier phase,
+        # spacing, noise offset
         (1, 2150.0, -380.0, 21000.0, 400.0, 4321.3, 0.11, 0.25, 12),
         (2, -3420.0, 650.0, -8200.0, -300.0, 9712.8 + 41 * m.CODE_LENGTH, 0.62, 0.10, 7),
         (3, 4870.0, -900.0, 27000.0, 250.0, 10180.45 + 99 * m.CODE_LENGTH, 0.37, 0.50, 20),
@@ -144,6 +163,28 @@ def satellites(residual_scale=1.0):
     return [Satellite(prn, doppler, rate, residual * residual_scale, residual_rate * residual_scale,
                       chips, phase, spacing, noise)
             for prn, doppler, rate, residual, residual_rate, chips, phase, spacing, noise in plan[:m.NUM_TILES]]
+
+
+# Early replica at one start of each channel: chip, twelfth of a chip, primary code period, the
+# channel's start within the run, and an error of the model's code rate in chips per second. TAG
+# rolls the code over on the start sample itself, and a period of 99 modulo 100 puts every
+# secondary index on its last chip.
+Placement = collections.namedtuple("Placement", "chip twelfth period start drift", defaults=(0, 0.0))
+TAG = m.CODE_LENGTH - 1
+PLACEMENTS = {
+    "workload": {0: Placement(9980, 5, 99), 1: Placement(TAG, 11, 64), 2: Placement(9830, 2, 41),
+                 3: Placement(TAG, 10, 199), 4: Placement(7777, 1, 12)},
+    "two_channel": {1: Placement(10010, 8, 99), 4: Placement(TAG, 11, 299)},
+    "ticks": {0: Placement(TAG, 10, 41), 2: Placement(TAG, 11, 99), 4: Placement(9930, 4, 199)},
+    "backpressure": {0: Placement(4321, 7, 0), 1: Placement(TAG, 10, 99, start=1),
+                     2: Placement(10100, 3, 199, start=1), 3: Placement(9930, 6, 25), 4: Placement(233, 9, 37)},
+    "underrun": {0: Placement(TAG, 11, 99), 2: Placement(5000, 0, 57, drift=2500.0), 3: Placement(TAG, 11, 12)},
+    "enable": {0: Placement(4321, 2, 41), 1: Placement(10100, 1, 66, start=1), 2: Placement(2222, 9, 57),
+               3: Placement(500, 4, 3), 4: Placement(TAG, 11, 58)},
+    "reset_core": {0: Placement(1234, 11, 5), 1: Placement(6000, 3, 88), 4: Placement(10000, 0, 70)},
+    "reset_reg": {0: Placement(10000, 9, 37), 3: Placement(9980, 0, 99), 4: Placement(3000, 6, 150)},
+    "regmap": {2: Placement(TAG, 10, 36), 3: Placement(8000, 5, 81)},
+}
 
 
 # Values filled in after the first pass
@@ -217,8 +258,8 @@ class Case:
         self.noise = noise
         all_satellites = satellites(residual_scale)
         self.satellites = {t: all_satellites[t] for t in channels}
-        for satellite in self.satellites.values():
-            satellite.centre(length * VALID_RATE)
+        self.placements = PLACEMENTS.get(name, {})
+        self.coverage = None
         self.enable = 0
 
     # host operations
@@ -382,6 +423,15 @@ class Case:
             if words is not None and words.sample is None:
                 words.sample = sample
         end_sample = sum(self.valid)
+        if set(self.placements) - set(self.satellites):
+            raise m.Refused(f"code placements for channels {sorted(set(self.placements) - set(self.satellites))}, "
+                            f"which carry no satellite")
+        for t, satellite in self.satellites.items():
+            placement = self.placements.get(t, satellite.default_placement())
+            starts = [sample for channel, cycle, sample, tag in first.starts if channel == t]
+            if placement.start >= max(len(starts), 1):
+                raise m.Refused(f"channel {t} starts {len(starts)} times and has no start {placement.start} to place")
+            satellite.place(starts[placement.start] if starts else 0, end_sample, placement)
         for config in self.configs.values():
             config.values = config.satellite.start_values(end_sample if config.sample is None else config.sample)
         for words in self.slots.values():
@@ -465,7 +515,8 @@ class Case:
                                         f"the boundary at cycle {b[0]}")
 
         # full model
-        nominal = m.Model(m.NOMINAL, signal=True).run(stim, self.ops)
+        self.coverage = m.Coverage()
+        nominal = m.Model(m.NOMINAL, signal=True, coverage=self.coverage).run(stim, self.ops)
         dropped = sum(r["dropped"] for r in nominal.records)
         if dropped:
             other = m.Model(m.NOMINAL, unwrap_on_drop=False, signal=True).run(stim, self.ops)
@@ -487,6 +538,7 @@ class Case:
                                 f"the case expects 0x{self.expects[n]:X}")
 
         self.report(nominal)
+        self.report_coverage()
         return stim, nominal
 
     @staticmethod
@@ -524,6 +576,18 @@ class Case:
                             jumps += m.sext(r["u"] - previous["u"], 32) != da
                         previous = r
             print(f"  epoch lengths {lengths}, {jumps} unwrap steps with a whole-cycle correction")
+
+    def report_coverage(self):
+        for t in range(m.NUM_TILES):
+            if not self.coverage.phases[t]:
+                continue
+            rollovers = [f"{'on the start sample' if at_start else 'mid-run'} at indices "
+                         + " ".join(str(i) for i in indices)
+                         for channel, at_start, indices in self.coverage.rollovers if channel == t]
+            phases = " ".join(f"{name} {''.join(str(sp) for sp in sorted({p[k] for p in self.coverage.phases[t]}))}"
+                              for k, name in enumerate("EPLN"))
+            print(f"  channel {t}: phases {phases}; " + ("rollover " + ", ".join(rollovers) if rollovers
+                                                        else "no rollover"))
 
     def write_files(self, stim, result, folder):
         path = os.path.join(folder, self.name)
@@ -995,6 +1059,81 @@ def case_regmap():
     return case
 
 
+# Coverage account over the runs
+
+CODES = ["E5a-I", "E5a-Q", "E5b-I", "E5b-Q"]
+CONTEXTS = ["mid-run", "on the start sample"]
+CORRELATORS = ["full-band early", "full-band prompt", "full-band late", "full-band noise",
+               "E5a pilot early", "E5a pilot prompt", "E5a pilot late", "E5a data prompt",
+               "E5b pilot early", "E5b pilot prompt", "E5b pilot late", "E5b data prompt"]
+# early, prompt, late or noise phase of each correlator
+CORRELATOR_PHASE = [0, 1, 2, 3, 0, 1, 2, 1, 0, 1, 2, 1]
+
+
+class Account:
+    def __init__(self):
+        self.runs = []
+        self.rollovers = [[0, 0] for _ in range(m.NUM_TILES)]
+        self.wraps = [[[0, 0] for _ in CODES] for _ in range(m.NUM_TILES)]
+        self.steps = [[[0, 0] for _ in CODES] for _ in range(m.NUM_TILES)]
+        self.phases = [[set() for _ in CORRELATORS] for _ in range(m.NUM_TILES)]
+        self.entries = [[set() for _ in range(4)] for _ in range(m.NUM_TILES)]
+
+    def add(self, name, coverage):
+        self.runs.append(name)
+        for t, at_start, indices in coverage.rollovers:
+            self.rollovers[t][at_start] += 1
+            for g, index in enumerate(indices):
+                if index == m.SECONDARY_LENGTH[g] - 1:
+                    self.wraps[t][g][at_start] += 1
+                elif index < m.SECONDARY_LENGTH[g] - 1:
+                    self.steps[t][g][at_start] += 1
+        for t in range(m.NUM_TILES):
+            for phases in coverage.phases[t]:
+                for c, k in enumerate(CORRELATOR_PHASE):
+                    self.phases[t][c].add(phases[k])
+            for entry in coverage.entries[t]:
+                for k in range(4):
+                    self.entries[t][k].add((entry[k], entry[4 + k]))
+
+    def gaps(self):
+        gaps = []
+        if len(self.runs) < len(BUILDERS):
+            gaps.append(f"only {len(self.runs)} of {len(BUILDERS)} runs built")
+        for t in range(m.NUM_TILES):
+            for context, name in enumerate(CONTEXTS):
+                if not self.rollovers[t][context]:
+                    gaps.append(f"channel {t}: no rollover {name}")
+                for g, code in enumerate(CODES):
+                    if not self.wraps[t][g][context]:
+                        gaps.append(f"channel {t}: no {code} wrap {name}")
+                    if not self.steps[t][g][context]:
+                        gaps.append(f"channel {t}: no {code} step below its last index {name}")
+            for c, correlator in enumerate(CORRELATORS):
+                if len(self.phases[t][c]) < 8:
+                    seen = "".join(str(sp) for sp in sorted(self.phases[t][c]))
+                    gaps.append(f"channel {t}: {correlator} sees subcarrier phases {seen or 'none'} only")
+            for k in range(4):
+                if len(self.entries[t][k]) < 128:
+                    gaps.append(f"channel {t}: {CORRELATORS[k]} meets {len(self.entries[t][k])} of 128 "
+                                f"eight-phase table entries")
+        return gaps
+
+    def report(self):
+        print(f"coverage over {len(self.runs)} runs")
+        print("  channel  rollovers    wraps mid-run  wraps at start  steps mid-run  steps at start  "
+              "phases  table entries")
+        for t in range(m.NUM_TILES):
+            wraps = ["/".join(str(self.wraps[t][g][context]) for g in range(4)) for context in (0, 1)]
+            steps = ["/".join(str(self.steps[t][g][context]) for g in range(4)) for context in (0, 1)]
+            phases = min(len(p) for p in self.phases[t])
+            entries = min(len(e) for e in self.entries[t])
+            print(f"  {t:7}  {self.rollovers[t][0]:3} + {self.rollovers[t][1]:<4}  {wraps[0]:13}  {wraps[1]:14}  "
+                  f"{steps[0]:13}  {steps[1]:14}  {phases:6}  {entries:13}")
+        print("  (rollovers mid-run + on the start sample; codes E5a-I/E5a-Q/E5b-I/E5b-Q; "
+              "fewest phases and entries over the correlators)")
+
+
 BUILDERS = [case_workload, case_two_channel, case_idle, case_ticks, case_backpressure, case_underrun,
             case_enable, case_reset_core, case_reset_reg, case_regmap]
 
@@ -1006,6 +1145,7 @@ def main():
     args = parser.parse_args()
 
     refused = 0
+    account = Account()
     for builder in BUILDERS:
         name = builder.__name__[len("case_"):]
         if args.only and name not in args.only:
@@ -1018,10 +1158,21 @@ def main():
             refused += 1
             continue
         case.write_files(stim, result, args.out)
+        account.add(name, case.coverage)
     if refused:
         print(f"{refused} cases refused")
         return 1
     print("all cases written")
+
+    # coverage over all runs
+    account.report()
+    gaps = account.gaps()
+    for gap in gaps:
+        print(f"  coverage gap: {gap}")
+    if gaps:
+        print(f"{len(gaps)} coverage gaps")
+        return 1
+    print("coverage complete")
     return 0
 
 

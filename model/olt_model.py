@@ -301,11 +301,28 @@ class Unwrap:
         return self.u
 
 
+# Coverage of the code and subcarrier paths
+
+class Coverage:
+    def __init__(self):
+        self.phases = [set() for _ in range(NUM_TILES)]
+        self.entries = [set() for _ in range(NUM_TILES)]
+        self.rollovers = []
+
+    def sample(self, channel, phases, bits):
+        self.phases[channel].add(phases)
+        self.entries[channel].add(bits + phases)
+
+    def rollover(self, channel, at_start, indices):
+        self.rollovers.append((channel, at_start, tuple(indices)))
+
+
 # Tile
 
 class Tile:
-    def __init__(self, index):
+    def __init__(self, index, coverage=None):
         self.index = index
+        self.coverage = coverage
         self.reset()
 
     def reset(self):
@@ -327,6 +344,7 @@ class Tile:
         self.r2 = [0, 0, 0, 0]
         self.sec_index = [0, 0, 0, 0]
         self.history = [0] * 33
+        self.starting = False
 
     # registers
 
@@ -373,6 +391,7 @@ class Tile:
             self.r2[g] = self.regs[GEN_STATE + 4 * g + 3]
             self.sec_index[g] = (self.regs[SEC_START] >> SECONDARY_SHIFT[g]) & ((1 << SECONDARY_WIDTH[g]) - 1)
         self.history = [self.current_bits()] + [0] * 32
+        self.starting = True
 
     def load(self):
         carrier_freq, carrier_rate, code_freq, code_rate = self.shadow
@@ -388,6 +407,8 @@ class Tile:
 
     def advance_chip(self):
         if self.chip == CODE_LENGTH - 1:
+            if self.coverage is not None:
+                self.coverage.rollover(self.index, self.starting, self.sec_index)
             self.chip = 0
             for g in range(4):
                 self.r1[g] = self.regs[GEN_STATE + 4 * g]
@@ -430,6 +451,8 @@ class Tile:
         sp_p = (4 * (parity_c ^ (back_p & 1)) + ((12 * frac_p) >> 32)) & 7
         sp_l = (4 * (parity_c ^ (back_l & 1)) + ((12 * frac_l) >> 32)) & 7
         sp_n = (4 * (parity_c ^ (back_n & 1)) + ((12 * frac_p) >> 32)) & 7
+        if self.coverage is not None:
+            self.coverage.sample(self.index, (sp_e, sp_p, sp_l, sp_n), (bits_e, bits_p, bits_l, bits_n))
 
         # full band
         x, y = rotations[EIGHT_PHASE[bits_e][sp_e]]
@@ -501,6 +524,7 @@ class Tile:
             self.advance_chip()
         else:
             self.frac = total
+        self.starting = False
 
 
 # Host operations
@@ -595,13 +619,13 @@ class Result:
 
 
 class Model:
-    def __init__(self, timing=NOMINAL, unwrap_on_drop=True, signal=True):
+    def __init__(self, timing=NOMINAL, unwrap_on_drop=True, signal=True, coverage=None):
         self.timing = timing
         self.unwrap_on_drop = unwrap_on_drop
         self.signal = signal
         self.carrier_memory = {}
         self.code_memory = {}
-        self.tiles = [Tile(t) for t in range(NUM_TILES)]
+        self.tiles = [Tile(t, coverage) for t in range(NUM_TILES)]
         self.result = Result()
         self.reset_core()
 

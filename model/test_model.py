@@ -235,12 +235,46 @@ def test_refusals():
     expect_refusal("core reset 520 cycles after a boundary", core_reset_after_boundary)
 
 
+# Coverage account
+
+def coverage_gaps(mc, placement=None):
+    case = mc.Case("coverage", 6000, 5, channels=(0,))
+    if placement is not None:
+        case.placements = {0: placement}
+    mc.standard_setup(case, (0,), 4, 1400)
+    case.mark(case.next_valid(300))
+    case.build()
+    account = mc.Account()
+    account.add(case.name, case.coverage)
+    return account.gaps()
+
+
+def test_coverage():
+    import make_cases as mc
+    print("coverage account")
+
+    # a run without a rollover
+    gaps = coverage_gaps(mc)
+    for gap in ("channel 0: no rollover mid-run", "channel 0: no rollover on the start sample",
+                "channel 0: no E5b-Q wrap on the start sample", "channel 1: no rollover mid-run"):
+        assert gap in gaps, f"the account misses the gap '{gap}'"
+    print(f"  run without a rollover: {len(gaps)} gaps, among them 'channel 0: no rollover mid-run'")
+
+    # a rollover on the start sample with every secondary index on its last chip
+    gaps = coverage_gaps(mc, mc.Placement(mc.TAG, 11, 199))
+    for code in mc.CODES:
+        assert f"channel 0: no {code} wrap on the start sample" not in gaps, f"no {code} wrap at the start"
+    assert "channel 0: no E5a-I step below its last index on the start sample" in gaps
+    print("  start on the last chip: every secondary code wraps on the start sample")
+
+
 def main():
     test_tables()
     test_prompt()
     test_unwrap()
     test_cordic()
     test_refusals()
+    test_coverage()
     print("all model tests passed")
     return 0
 
