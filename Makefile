@@ -38,10 +38,18 @@ TOP_NETLIST := $(TOP_DIR)/synth/olt_top.v
 all: ci-flow
 
 include tools/flow.mk
+
+# CI places the top on the views of the placed tile, so that both levels stop
+# at global placement
+ifneq ($(filter ci ci-flow,$(MAKECMDGOALS)),)
+TILE_VIEW_STAGE := 3_4_place
+endif
+
 include flow/tile.mk
 
 # Rules of the top's layout and of simulation
 -include flow/top.mk tools/sim.mk
+-include flow/measure.mk
 
 # Synthesis of the top, with the tile as a black box
 synth-top: $(TOP_NETLIST)

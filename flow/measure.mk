@@ -1,0 +1,217 @@
+# Measurements of the layout netlists
+
+include tools/netsim.mk
+
+MEASURE_DIR := $(BUILD)/measure
+
+# Inputs of each level: the final layout where it exists, else the placed
+# one. Set MEASURE_TILE_STAGE=3_4_place to measure the placed tile.
+ifndef MEASURE_TILE_STAGE
+MEASURE_TILE_STAGE := $(if $(wildcard $(TILE_DIR)/final/olt_tile.v),final/olt_tile,3_4_place)
+endif
+ifndef MEASURE_TOP_STAGE
+MEASURE_TOP_STAGE := $(if $(wildcard $(TOP_DIR)/final/olt_top.v),final/olt_top,3_4_place)
+endif
+MEASURE_TILE_NETLIST ?= $(TILE_DIR)/$(MEASURE_TILE_STAGE).v
+MEASURE_TOP_NETLIST ?= $(TOP_DIR)/$(MEASURE_TOP_STAGE).v
+MEASURE_TILE_DEF ?= $(TILE_DIR)/$(MEASURE_TILE_STAGE).def
+MEASURE_TOP_DEF ?= $(TOP_DIR)/$(MEASURE_TOP_STAGE).def
+MEASURE_TILE_ODB ?= $(TILE_DIR)/$(MEASURE_TILE_STAGE).odb
+MEASURE_TOP_ODB ?= $(TOP_DIR)/$(MEASURE_TOP_STAGE).odb
+MEASURE_NETLISTS = $(MEASURE_TILE_NETLIST) $(MEASURE_TOP_NETLIST)
+export MEASURE_TILE_STAGE MEASURE_TOP_STAGE
+
+# Clocks are propagated once both levels have their trees
+MEASURE_CLOCK_TREE ?= $(if $(and $(filter final/%,$(MEASURE_TILE_STAGE)),$(filter final/%,$(MEASURE_TOP_STAGE))),1,0)
+
+# Parasitics of each level and corner: routed SPEF where given, else
+# estimated from the placement
+MEASURE_CORNERS := slow fast typ
+ESTIMATE_DIR := $(MEASURE_DIR)/spef
+ESTIMATE_TILE := $(ESTIMATE_DIR)/olt_tile_$(notdir $(MEASURE_TILE_STAGE)).spef
+ESTIMATE_TOP := $(ESTIMATE_DIR)/olt_top_$(notdir $(MEASURE_TOP_STAGE)).spef
+$(foreach corner,$(MEASURE_CORNERS),$(eval MEASURE_TILE_SPEF_$(corner) ?= $(ESTIMATE_TILE)))
+$(foreach corner,$(MEASURE_CORNERS),$(eval MEASURE_TOP_SPEF_$(corner) ?= $(ESTIMATE_TOP)))
+
+# Timing views of each corner
+sram_libs = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(1).lib)
+MEASURE_LIBS_slow := $(SLOW_LIB) $(call sram_libs,slow_1p08V_125C)
+MEASURE_LIBS_fast := $(FAST_LIB) $(call sram_libs,fast_1p32V_m55C)
+MEASURE_LIBS_typ := $(TYP_LIB) $(call sram_libs,typ_1p20V_25C)
+
+# Fail unless every file named exists
+define measure_need
+for file in $(1); do \
+	test -f $$file || { echo "measure: FAIL, $$file is missing; make place-tile or place-top writes the placed one"; exit 1; }; \
+done
+endef
+
+# A testbench run passes when its last verdict is BENCH PASS and no check failed
+define bench_passed
+grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1) || { echo "$(2): FAIL, the testbench failed, see $(1)"; exit 1; }
+endef
+
+.PHONY: measure measure-spef power reset-x scan-shift scan-shift-tile scan-shift-top flat-timing utilization
+
+# Each run takes up to four threads, so the measurements go one at a time
+.NOTPARALLEL: power scan-shift
+
+# Every measurement, each run even when another fails
+MEASUREMENTS := power reset-x scan-shift flat-timing utilization
+
+measure:
+	@failed=""; \
+	for target in $(MEASUREMENTS); do \
+		echo "measure: $$target"; \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "measure: netlists $(MEASURE_TILE_NETLIST) and $(MEASURE_TOP_NETLIST)"; \
+	echo "measure: $$(( $(words $(MEASUREMENTS)) - count )) passed, $$count failed"; \
+	test -z "$$failed" || { echo "measure: failed:$$failed"; exit 1; }
+
+# Estimated parasitics of each level. Each file is written aside and moved
+# into place, because another measurement may be reading the last one.
+measure-spef:
+	@$(call measure_need,$(MEASURE_TILE_ODB) $(MEASURE_TOP_ODB) $(TILE_VIEWS)/olt_tile_typ.lib)
+	@mkdir -p $(ESTIMATE_DIR)
+	part=$(ESTIMATE_TILE).$$$$; MEASURE_LIBS="$(MEASURE_LIBS_typ)" MEASURE_ODB=$(MEASURE_TILE_ODB) MEASURE_SPEF=$$part \
+	$(MEASURE_PNR) scripts/estimate_spef.tcl > $(ESTIMATE_TILE).log 2>&1 && mv $$part $(ESTIMATE_TILE) \
+	|| { tail -20 $(ESTIMATE_TILE).log; exit 1; }
+	part=$(ESTIMATE_TOP).$$$$; MEASURE_LIBS="$(MEASURE_LIBS_typ) $(TILE_VIEWS)/olt_tile_typ.lib" MEASURE_ODB=$(MEASURE_TOP_ODB) \
+	MEASURE_SPEF=$$part $(MEASURE_PNR) scripts/estimate_spef.tcl > $(ESTIMATE_TOP).log 2>&1 && mv $$part $(ESTIMATE_TOP) \
+	|| { tail -20 $(ESTIMATE_TOP).log; exit 1; }
+	@grep -h '^estimate:' $(ESTIMATE_TILE).log $(ESTIMATE_TOP).log
+
+# Power at the typical corner over a steady window of each run. Two runs
+# with records take two whole epochs from their second boundary, when every
+# enabled channel has run a full epoch and the records of the one before are
+# being collected. The idle run makes no boundary and takes its whole traffic.
+POWER_DIR := $(MEASURE_DIR)/power
+POWER_RUNS := idle two_channel workload
+POWER_WINDOW_idle := traffic_start traffic_end
+POWER_WINDOW_two_channel := boundary2 boundary4
+POWER_WINDOW_workload := boundary2 boundary4
+POWER_IDLE_LIMIT := 15
+POWER_TWO_LIMIT := 45
+
+power: $(POWER_RUNS:%=power-%)
+	$(PYTHON) scripts/power.py summary $(foreach run,$(POWER_RUNS),--run $(run)=$(POWER_DIR)/$(run)) \
+		--idle-limit $(POWER_IDLE_LIMIT) --two-limit $(POWER_TWO_LIMIT) | tee $(POWER_DIR)/summary.log
+
+$(POWER_RUNS:%=power-%): power-%: measure-spef
+	@$(call measure_need,$(MEASURE_NETLISTS))
+	@mkdir -p $(POWER_DIR)
+	@echo "power: $*, finding the window on $(MEASURE_NETLISTS)"
+	@$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv,olt_tb power_window,\
+		+test=$* +period_ns=$(SIM_PERIOD_NS)) > $(POWER_DIR)/$*.marks.log 2>&1 || true
+	@$(call bench_passed,$(POWER_DIR)/$*.marks.log,power)
+	@grep '^window:' $(POWER_DIR)/$*.marks.log
+	$(PYTHON) scripts/power.py window --log $(POWER_DIR)/$*.marks.log --start $(word 1,$(POWER_WINDOW_$*)) \
+		--end $(word 2,$(POWER_WINDOW_$*)) --out $(POWER_DIR)/$*.window
+	@echo "power: $*, dumping the window"
+	@read start end < $(POWER_DIR)/$*.window; \
+	$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv,olt_tb power_window,\
+		+test=$* +period_ns=$(SIM_PERIOD_NS) +vcd_file=$(POWER_DIR)/$*.vcd +vcd_from_ps=$$start +vcd_to_ps=$$end) \
+		> $(POWER_DIR)/$*.dump.log 2>&1 || true
+	@$(call bench_passed,$(POWER_DIR)/$*.dump.log,power)
+	@echo "power: $*, reading the activity at the typical corner"
+	@read start end < $(POWER_DIR)/$*.window; \
+	POWER_LIBS="$(MEASURE_LIBS_typ)" POWER_TILE_NETLIST=$(MEASURE_TILE_NETLIST) POWER_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+	POWER_SDC=$(TOP_SDC) SIGNOFF_MODE=func POWER_CLOCK_TREE=$(MEASURE_CLOCK_TREE) \
+	POWER_TOP_SPEF=$(MEASURE_TOP_SPEF_typ) POWER_TILE_SPEF=$(MEASURE_TILE_SPEF_typ) \
+	POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SCOPE=olt_tb/dut POWER_FROM=$$start POWER_TO=$$end \
+	POWER_MACROS='RM_IHPSG13_*' POWER_REPORT=$(POWER_DIR)/$* \
+	$(MEASURE_PNR) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
+	@grep '^power:' $(POWER_DIR)/$*.power.log
+	@rm -f $(POWER_DIR)/$*.vcd
+
+# Reset from X: the top netlist with its tiles
+reset-x:
+	@$(call measure_need,$(MEASURE_NETLISTS))
+	@mkdir -p $(MEASURE_DIR)
+	@echo "reset_x: $(MEASURE_NETLISTS)"
+	$(call netsim,$(MEASURE_NETLISTS) tests/netlist/reset_x_tb.sv,reset_x_tb) 2>&1 | tee $(MEASURE_DIR)/reset_x.log
+	@grep -q '^reset_x: PASS' $(MEASURE_DIR)/reset_x.log || { echo "reset_x: FAIL, no pass verdict"; exit 1; }
+
+# Scan shift through every chain, the tile alone and the top with its tiles
+SCAN_DIR := $(MEASURE_DIR)/scan
+
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile:
+	@$(call measure_need,$(MEASURE_TILE_NETLIST))
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) tests/netlist/scan_chains.py --netlist $(MEASURE_TILE_NETLIST) --top olt_tile --chains 2 \
+		--out $(SCAN_DIR)/tile.chains
+	$(call netsim,$(MEASURE_TILE_NETLIST) tests/netlist/scan_shift_tb.sv,scan_shift_tile_tb,$$(cat $(SCAN_DIR)/tile.chains)) \
+		2>&1 | tee $(SCAN_DIR)/tile.log
+	@grep -q '^scan: PASS' $(SCAN_DIR)/tile.log || { echo "scan: FAIL, no pass verdict for the tile"; exit 1; }
+
+scan-shift-top:
+	@$(call measure_need,$(MEASURE_NETLISTS))
+	@mkdir -p $(SCAN_DIR)
+	$(PYTHON) tests/netlist/scan_chains.py $(foreach netlist,$(MEASURE_NETLISTS),--netlist $(netlist)) --top olt_top \
+		--chains $$(( 2 * $(NUM_TILES) + 3 )) --out $(SCAN_DIR)/top.chains
+	$(call netsim,$(MEASURE_NETLISTS) tests/netlist/scan_shift_tb.sv,scan_shift_top_tb,$$(cat $(SCAN_DIR)/top.chains)) \
+		2>&1 | tee $(SCAN_DIR)/top.log
+	@grep -q '^scan: PASS' $(SCAN_DIR)/top.log || { echo "scan: FAIL, no pass verdict for the top"; exit 1; }
+
+# Flat timing of the top with its tiles, at each corner and mode
+FLAT_DIR := $(MEASURE_DIR)/flat_timing
+FLAT_RUNS := slow-func slow-shift fast-func fast-shift
+
+flat-timing: measure-spef
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+		$(MAKE) --no-print-directory flat-timing-$$run || failed=$$((failed + 1)); \
+	done; \
+	echo "flat_timing: $$(( $(words $(FLAT_RUNS)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(FLAT_RUNS:%=flat-timing-%): flat-timing-%:
+	@$(call measure_need,$(MEASURE_NETLISTS))
+	@mkdir -p $(FLAT_DIR)
+	FLAT_CORNER=$(word 1,$(subst -, ,$*)) SIGNOFF_MODE=$(word 2,$(subst -, ,$*)) \
+	FLAT_LIBS="$(MEASURE_LIBS_$(word 1,$(subst -, ,$*)))" FLAT_SDC=$(TOP_SDC) FLAT_CLOCK_TREE=$(MEASURE_CLOCK_TREE) \
+	FLAT_TILE_NETLIST=$(MEASURE_TILE_NETLIST) FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+	FLAT_TOP_SPEF=$(MEASURE_TOP_SPEF_$(word 1,$(subst -, ,$*))) FLAT_TILE_SPEF=$(MEASURE_TILE_SPEF_$(word 1,$(subst -, ,$*))) \
+	FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
+	$(MEASURE_PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$*.log | grep -v '^read \|^wrote '
+
+# Utilization of each level's final layout, as the floorplan checks compute it.
+# The plan's targets bound the final layout, so a level fails only above its
+# target. The checks' other findings are shown and left to them.
+utilization:
+	@$(call measure_need,$(MEASURE_TILE_DEF) $(MEASURE_TOP_DEF) $(TILE_LEF))
+	@mkdir -p $(MEASURE_DIR)
+	@echo "utilization: tile from $(MEASURE_TILE_DEF)"
+	-$(PYTHON) scripts/check_floorplan.py --def $(MEASURE_TILE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+		--utilization $(TILE_UTILIZATION) --growth $(TILE_GROWTH) --pin-edge south \
+		--chains 2 --max-layer $(TILE_MAX_LAYER) --limits signoff/olt_tile.limits.toml \
+		> $(MEASURE_DIR)/utilization_tile.log 2>&1
+	@echo "utilization: top from $(MEASURE_TOP_DEF)"
+	-$(PYTHON) scripts/check_floorplan_top.py --def $(MEASURE_TOP_DEF) \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_LEF),--lef $(lef)) --tile olt_tile \
+		--utilization $(TOP_UTILIZATION) --utilization-floor $(TOP_UTILIZATION_FLOOR) \
+		$(foreach rule,$(TOP_PIN_EDGES),--pin-edge '$(rule)') --corner-reach $(TOP_CORNER_REACH) \
+		--max-channel $(TOP_MAX_CHANNEL) --max-layer $(TOP_MAX_LAYER) \
+		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits signoff/olt_top.limits.toml \
+		> $(MEASURE_DIR)/utilization_top.log 2>&1
+	@failed=0; \
+	for level in tile top; do \
+		log=$(MEASURE_DIR)/utilization_$$level.log; \
+		cat $$log; \
+		value=$$(sed -n 's/^check_floorplan[_top]*: utilization \([0-9.]*\)%.*/\1/p' $$log); \
+		target=$$(test $$level = tile && echo $(TILE_UTILIZATION) || echo $(TOP_UTILIZATION)); \
+		if [ -z "$$value" ]; then echo "utilization: FAIL, the $$level check gave no utilization"; failed=1; continue; fi; \
+		echo "FIGURE utilization_$$level $$value"; \
+		if awk -v value=$$value -v target=$$target 'BEGIN { exit !(value <= target) }'; then \
+			echo "utilization: $$level $$value% is within the $$target% target"; \
+		else \
+			echo "utilization: FAIL, $$level $$value% is over the $$target% target"; failed=1; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+.PHONY: $(POWER_RUNS:%=power-%) $(FLAT_RUNS:%=flat-timing-%)
