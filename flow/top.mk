@@ -37,7 +37,7 @@ TOP_ENV = DESIGN=olt_top RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SDC_TEST_POR
 	SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) SRAM_GAP=$(TOP_SRAM_GAP) SRAM_HALO=$(TOP_SRAM_HALO) \
 	SRAM_CHANNEL_DENSITY=$(TOP_SRAM_CHANNEL_DENSITY)
 
-TOP_FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/top/checks.tcl $(TOP_SDC) $(TILE_LEF)
+TOP_FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/top/checks.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_SLOW_LIB)
 
 # Floorplan, scan flops and power grid
 floorplan-top: $(TOP_DIR)/2_2_pdn.odb
