@@ -89,12 +89,12 @@ corner's clock-to-output and hide hold misses at the top. The constraints are
 read without their ``set_driving_cell`` lines, because a driver on the clock
 port adds its delay to every arc of the view.
 
-The views are written from the latest stage named in ``TILE_VIEW_STAGE``
-(``flow/tile.mk``), now the placed tile (``3_4_place``). They are therefore
-estimates: the clocks are ideal, so no arc holds the tile's clock latency,
-and the wires are estimated from the placement. Set ``TILE_VIEW_STAGE`` to the
-routed stage once the tile is routed, and the top's targets rebuild from the
-new views.
+The views are written from the routed tile (``build/olt_tile/final``), timed
+on extracted wires with the clock tree propagated, so every arc holds the
+tile's clock latency. For a start of the top before the tile is routed, you
+can write estimates from the placed tile with ``make views-tile
+TILE_VIEW_STAGE=3_4_place``: their clocks are ideal and their wires estimated
+from the placement. The top's targets rebuild whenever the views change.
 
 Outline
 -------

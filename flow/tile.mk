@@ -49,15 +49,56 @@ $(TILE_DIR)/images/%.png: $(TILE_DIR)/%.def flow/common/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
 	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/image.tcl 2>&1 | tee $(TILE_DIR)/logs/image_$*.log
 
+# Clock tree, with the reset and scan enable trees, then timing repair at both
+# corners
+TILE_CTS_ENV = CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 HOLD_SLACK_MARGIN=0.03
+
+cts-tile: $(TILE_DIR)/4_cts.odb
+
+$(TILE_DIR)/4_cts.odb $(TILE_DIR)/4_cts.def &: $(TILE_DIR)/3_4_place.odb flow/tile/cts.tcl flow/tile/port_tree.tcl flow/tile/corners.tcl $(PNR_HOOKS) $(TILE_FLOW_COMMON)
+	$(TILE_ENV) $(TILE_CTS_ENV) $(PNR) flow/tile/cts.tcl 2>&1 | tee $(TILE_DIR)/logs/4_cts.log
+
+# Global route with repair, antenna repair, detailed route and fill. Detailed
+# routing alone takes ROUTE_THREADS.
+TILE_ROUTE_ENV = HOLD_SLACK_MARGIN=0.03 ROUTE_THREADS=8
+
+route-tile: $(TILE_DIR)/5_3_fill.odb
+
+$(TILE_DIR)/5_3_fill.odb $(TILE_DIR)/5_3_fill.def &: $(TILE_DIR)/4_cts.odb flow/tile/route.tcl flow/tile/corners.tcl $(PNR_HOOKS) $(TILE_FLOW_COMMON)
+	$(TILE_ENV) $(TILE_ROUTE_ENV) $(PNR) flow/tile/route.tcl 2>&1 | tee $(TILE_DIR)/logs/5_route.log
+
+# Final database, DEF and netlist of the routed tile
+TILE_FINAL := $(TILE_DIR)/final
+KLAYOUT ?= klayout
+
+finish-tile: $(TILE_FINAL)/olt_tile.gds
+
+$(TILE_FINAL)/olt_tile.odb $(TILE_FINAL)/olt_tile.def $(TILE_FINAL)/olt_tile.v &: $(TILE_DIR)/5_3_fill.odb flow/tile/finish.tcl $(TILE_FLOW_COMMON)
+	$(TILE_ENV) $(PNR) flow/tile/finish.tcl 2>&1 | tee $(TILE_DIR)/logs/6_finish.log
+
+# GDS, merged with the kit's cells. The kit's KLayout technology finds its LEF
+# files relative to the DEF's folder, and a DEF read without them loses its
+# vias with only a warning, so the merge takes a copy with absolute paths.
+$(TILE_FINAL)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TECH_LEF) $(CELL_LEF) --reference-dir $(@D) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(TILE_FINAL)/olt_tile.gds: $(TILE_FINAL)/olt_tile.def $(TILE_FINAL)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=olt_tile -rd in_def=$< -rd in_files=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE_FINAL)/klayout.lyt \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TILE_DIR)/logs/6_gds.log
+
 # Views for the top
-# The views are written from the placed tile for now, so they are estimates:
-# ideal clocks, no routing and wires estimated from the placement. Set
-# TILE_VIEW_STAGE to the routed stage once the tile is routed. Each corner's
-# timing view is written in a session of its own, because with several
-# corners loaded every view takes the slow corner's clock-to-output. The
-# constraints are read without set_driving_cell, whose delay on the clock
-# port would otherwise go into every arc.
-TILE_VIEW_STAGE := 3_4_place
+# The views are written from the routed tile, timed on extracted wires with
+# the clock tree propagated. For an early start of the top, TILE_VIEW_STAGE
+# set to 3_4_place writes estimates from the placed tile instead, with ideal
+# clocks and wires estimated from the placement. Each corner's timing view is
+# written in a session of its own, because with several corners loaded every
+# view takes the slow corner's clock-to-output. The constraints are read
+# without set_driving_cell, whose delay on the clock port would otherwise go
+# into every arc.
+TILE_VIEW_STAGE ?= final/olt_tile
 TILE_VIEWS := $(TILE_DIR)/views
 TILE_CORNERS := slow fast typ
 TILE_CORNER_LIB_slow := $(SLOW_LIB)
@@ -72,7 +113,7 @@ $(TILE_LEF): $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/tile/abstract.tcl
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) VIEW_SOURCE=$< VIEW_FILE=$@ $(PNR) flow/tile/abstract.tcl 2>&1 | tee $(TILE_DIR)/logs/views_lef.log
 
-$(TILE_VIEWS)/olt_tile_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/tile/timing_model.tcl $(TILE_FLOW_COMMON)
+$(TILE_VIEWS)/olt_tile_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/tile/timing_model.tcl $(PNR_HOOKS) $(TILE_FLOW_COMMON)
 	@mkdir -p $(@D) $(TILE_DIR)/logs
 	$(TILE_ENV) SDC_DRIVERS=0 VIEW_CORNER=$* VIEW_LIB=$(TILE_CORNER_LIB_$*) VIEW_SOURCE=$< VIEW_FILE=$@ \
 	$(PNR) flow/tile/timing_model.tcl 2>&1 | tee $(TILE_DIR)/logs/views_$*.log
@@ -92,4 +133,4 @@ check-floorplan: $(TILE_DIR)/3_4_place.def
 		--utilization $(TILE_UTILIZATION) --growth $(TILE_GROWTH) --pin-edge south \
 		--chains 2 --max-layer $(TILE_MAX_LAYER) --limits signoff/olt_tile.limits.toml
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile equiv-tile check-floorplan
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile finish-tile views-tile equiv-tile check-floorplan

@@ -51,3 +51,12 @@ and failed. None of the bad inputs is committed.
      - an SDC with a query that matches nothing, and one without the
        ``ctl_rdata`` output delays
      - the stage stopped on load, and on ``check_setup``
+   * - routed tile's router markers and wiring (``5_3_fill``)
+     - the routed tile with the channel clock gate moved 2.4 um off its wires
+     - 55 router markers and 26 wiring faults counted
+   * - timing on the global routes ahead of detailed routing
+     - the tile's global routes with 1.5 ns of setup uncertainty
+     - setup -0.742 ns against the margin of 0.071 ns, and the stage stops
+   * - reset and scan enable trees
+     - an inverter put between the placed tile's reset buffer and one flop
+     - the tree stage stops, naming the flop that takes the complement

@@ -119,3 +119,14 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      - 260,029
      - 03_top_placement
+   * - 05
+     -
+     - tile
+     - routed, sign-off
+     - +0.701
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 361,040
+     - 05_tile_layout

@@ -1,6 +1,7 @@
 # Tile timing view
 
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(PNR_HOOKS)
 
 # Read one corner's cells and the tile's layout
 if {$::env(VIEW_LIB) eq ""} {
@@ -9,10 +10,25 @@ if {$::env(VIEW_LIB) eq ""} {
 read_liberty $::env(VIEW_LIB)
 read_db $::env(VIEW_SOURCE)
 
-# Time the layout's functional mode with wires estimated from the placement
-read_constraints
-estimate_parasitics -placement
+# Find out whether the layout is routed
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# Time the functional mode, on extracted wires with the tree propagated once
+# the tile is routed, else on wires estimated from the placement with ideal
+# clocks
+read_constraints $routed
+if {$routed} {
+  extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the tile as one cell of a library named after the corner
 write_timing_model -library_name olt_tile_$::env(VIEW_CORNER) -cell_name olt_tile $::env(VIEW_FILE)
-puts "views: wrote the $::env(VIEW_CORNER) view of $::env(VIEW_SOURCE) to $::env(VIEW_FILE)"
+puts "views: wrote the $::env(VIEW_CORNER) view of $::env(VIEW_SOURCE) to $::env(VIEW_FILE), [expr {$routed ? {routed} : {placed}}]"
