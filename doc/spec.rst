@@ -600,5 +600,19 @@ select, because a disabled tile must still answer the host. At least 90% of the
 flops sit behind a gate. Every clock gate passes the clock while ``test_mode``
 or ``scan_en`` is high.
 
+In the top, each tile's whole clock tree hangs behind a gate on the trunk. Its
+enable register is set while the channel is enabled, runs or has been decided to
+run, while a control-bus access to the tile may reach its pins within two
+cycles, and for six cycles after the last of these. The gate is therefore open
+from the cycle before an access or a tag stands at the pins. It passes the edge
+that clears the tile's read data, at the end of cycle c + 2 for a read at the
+pins in cycle c, and the edge that loads a stopped channel's snapshot, at the
+end of cycle t + 3 for its tag in cycle t, with at least three cycles to spare.
+A stopped, disabled tile that no access reaches gets no clock edge, and its
+broadcast register holds, because it loads only while the channel is enabled,
+runs or has been decided to run. While no channel is, the sample port's data
+bits and the decisions stop too, but the valid bit, the count and the guard
+keep their clock. Reset opens the trunk gates.
+
 Full scan covers every flop. Chains stay in one clock domain, so no lockup
 latch is needed, and no chain ends on a synchronizer's first stage.

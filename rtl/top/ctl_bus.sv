@@ -8,11 +8,13 @@ module ctl_bus #(
   input  logic                          test_enable,
 
   input  logic                          collect_busy,
+  input  logic [NUM_TILES-1:0]          collect_todo,
   input  logic                          collect_req,
   input  logic [2:0]                    collect_tile,
   input  logic [7:0]                    collect_addr,
 
   input  logic                          feed_busy,
+  input  logic                          feed_active,
   input  logic                          feed_req,
   input  logic [2:0]                    feed_tile,
   input  logic [1:0]                    feed_addr,
@@ -20,6 +22,7 @@ module ctl_bus #(
   output logic                          feed_grant,
 
   input  logic                          host_busy,
+  input  logic                          host_active,
   input  logic                          host_req,
   input  logic                          host_we,
   input  logic [2:0]                    host_tile,
@@ -27,6 +30,7 @@ module ctl_bus #(
   input  logic [31:0]                   host_wdata,
   output logic                          host_grant,
 
+  output logic [NUM_TILES-1:0]          tile_busy,
   output logic [NUM_TILES-1:0]          ctl_sel,
   output logic                          ctl_we,
   output logic                          ctl_mdl,
@@ -89,6 +93,16 @@ module ctl_bus #(
       pick_wdata = host_wdata;
     end else begin
       pick_valid = 1'b0;
+    end
+  end
+
+  // Flag the tiles that an access may reach at the pins in the next two
+  // cycles. Each requester names its tile at least two cycles ahead: the
+  // collector from its list of channels to read, the feeder from its first
+  // macro cycle, the host from the cycle in which its access starts.
+  always_comb begin
+    for (int t = 0; t < NUM_TILES; t++) begin
+      tile_busy[t] = collect_todo[t] | (feed_active & (feed_tile == 3'(t))) | (host_active & (host_tile == 3'(t)));
     end
   end
 

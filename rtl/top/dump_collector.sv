@@ -15,6 +15,7 @@ module dump_collector #(
   input  logic [17:0]                   done_length,
 
   output logic                          collect_busy,
+  output logic [NUM_TILES-1:0]          collect_todo,
   output logic                          collect_req,
   output logic [2:0]                    collect_tile,
   output logic [7:0]                    collect_addr,
@@ -191,6 +192,7 @@ module dump_collector #(
   end
 
   assign collect_req = (state_q == READ);
+  assign collect_todo = todo_q;
   assign collect_tile = chan_q;
   assign collect_addr = SNAPSHOT_BASE + {3'd0, word};
 

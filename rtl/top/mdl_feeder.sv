@@ -14,6 +14,7 @@ module mdl_feeder #(
   input  logic [NUM_TILES-1:0]          shadow_taken,
 
   output logic                          feed_busy,
+  output logic                          feed_active,
   output logic                          feed_req,
   output logic [2:0]                    feed_tile,
   output logic [1:0]                    feed_addr,
@@ -273,6 +274,7 @@ module mdl_feeder #(
   assign feed_tile = channel_q;
   assign feed_addr = word_q;
   assign feed_busy = (state_q != IDLE);
+  assign feed_active = (state_q == FEED_ISSUE) | (state_q == FEED_MACRO) | (state_q == FEED_WRITE);
   assign read_pointer = read_pointer_q;
   assign shadow_loaded = loaded_q;
 

@@ -27,6 +27,8 @@ module olt_top #(
   output logic [2*NUM_TILES+2:0]   scan_out
 );
 
+  localparam int HOLD_CYCLES = 6;
+
   logic                            test_enable;
   logic                            core_rst_n;
   logic                            reg_rst_n;
@@ -44,12 +46,17 @@ module olt_top #(
   logic [7:0]                      ctl_addr;
   logic [31:0]                     ctl_wdata;
   logic [NUM_TILES-1:0][31:0]      tile_rdata;
+  logic [NUM_TILES-1:0]            tile_busy;
+  logic [NUM_TILES-1:0]            tile_need;
+  logic [NUM_TILES-1:0][2:0]       tile_hold_q;
+  logic [NUM_TILES-1:0]            tile_enable_q;
 
   logic                            boundary;
   logic                            guard_tick;
   logic [NUM_TILES-1:0]            underrun_set;
   logic [NUM_TILES-1:0]            shadow_taken;
   logic [NUM_TILES-1:0]            chan_running;
+  logic [NUM_TILES-1:0]            chan_live;
   logic [31:0]                     epoch_count;
   logic [NUM_TILES-1:0]            done_ran;
   logic [NUM_TILES-1:0]            done_first;
@@ -64,6 +71,7 @@ module olt_top #(
   logic [NUM_TILES-1:0]            shadow_loaded;
 
   logic                            feed_busy;
+  logic                            feed_active;
   logic                            feed_req;
   logic [2:0]                      feed_tile;
   logic [1:0]                      feed_addr;
@@ -79,6 +87,7 @@ module olt_top #(
   logic [31:0]                     mem_rdata;
 
   logic                            collect_busy;
+  logic [NUM_TILES-1:0]            collect_todo;
   logic                            collect_req;
   logic [2:0]                      collect_tile;
   logic [7:0]                      collect_addr;
@@ -153,6 +162,7 @@ module olt_top #(
     .chan_enable      (chan_enable),
     .interval         (interval),
     .shadow_loaded    (shadow_loaded),
+    .chan_live        (chan_live),
     .tile_smp_i       (tile_smp_i),
     .tile_smp_q       (tile_smp_q),
     .tile_smp_valid   (tile_smp_valid),
@@ -186,6 +196,7 @@ module olt_top #(
     .shadow_loaded (shadow_loaded),
     .shadow_taken  (shadow_taken),
     .feed_busy     (feed_busy),
+    .feed_active   (feed_active),
     .feed_req      (feed_req),
     .feed_tile     (feed_tile),
     .feed_addr     (feed_addr),
@@ -215,6 +226,7 @@ module olt_top #(
     .done_epoch       (done_epoch),
     .done_length      (done_length),
     .collect_busy     (collect_busy),
+    .collect_todo     (collect_todo),
     .collect_req      (collect_req),
     .collect_tile     (collect_tile),
     .collect_addr     (collect_addr),
@@ -353,16 +365,19 @@ module olt_top #(
     .mem_done      (mem_done),
     .mem_rdata     (mem_rdata),
     .collect_busy  (collect_busy),
+    .collect_todo  (collect_todo),
     .collect_req   (collect_req),
     .collect_tile  (collect_tile),
     .collect_addr  (collect_addr),
     .feed_busy     (feed_busy),
+    .feed_active   (feed_active),
     .feed_req      (feed_req),
     .feed_tile     (feed_tile),
     .feed_addr     (feed_addr),
     .feed_wdata    (feed_wdata),
     .feed_grant    (feed_grant),
     .collect_rdata (collect_rdata),
+    .tile_busy     (tile_busy),
     .ctl_sel       (ctl_sel),
     .ctl_we        (ctl_we),
     .ctl_mdl       (ctl_mdl),
@@ -371,10 +386,44 @@ module olt_top #(
     .tile_rdata    (tile_rdata)
   );
 
-  // Instantiate the tiles
+  // Need a tile's clock while its channel listens or an access to it is on
+  // its way
+  assign tile_need = chan_live | tile_busy;
+
+  // Keep each tile's gate open for HOLD_CYCLES after its last need. A read
+  // at the pins in cycle c needs the edges up to the end of c + 2, a stop
+  // tag in cycle t those up to the end of t + 3. The spare cycles let the
+  // tile's own registers go idle before the trunk stops. Reset opens the
+  // gates, so that the tiles also see their reset on running edges.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tile_hold_q <= {NUM_TILES{3'(HOLD_CYCLES)}};
+      tile_enable_q <= '1;
+    end else begin
+      for (int t = 0; t < NUM_TILES; t++) begin
+        tile_enable_q[t] <= tile_need[t] | (tile_hold_q[t] != 3'd0);
+        if (tile_need[t]) begin
+          tile_hold_q[t] <= 3'(HOLD_CYCLES);
+        end else if (tile_hold_q[t] != 3'd0) begin
+          tile_hold_q[t] <= tile_hold_q[t] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // Instantiate the tiles, each behind a clock gate on the trunk
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_tile
+    logic clk_tile;
+
+    olt_clock_gate u_tile_gate (
+      .clk         (clk_core),
+      .enable      (tile_enable_q[t]),
+      .test_enable (test_enable),
+      .gated_clk   (clk_tile)
+    );
+
     olt_tile u_tile (
-      .clk_core    (clk_core),
+      .clk_core    (clk_tile),
       .rst_n       (core_rst_n),
       .test_mode   (test_mode),
       .scan_en     (scan_en),
@@ -393,6 +442,19 @@ module olt_top #(
       .ctl_addr    (ctl_addr),
       .ctl_wdata   (ctl_wdata),
       .ctl_rdata   (tile_rdata[t])
+    );
+
+    // Check that the gate is open from the cycle before an access stands at
+    // the pins until its read data has gone back to 0, and from the cycle
+    // before a tag until the tile has loaded its snapshot. Each is checked at
+    // its last cycle, so no past value reaches back into reset.
+    a_gate_around_access : assert property (
+      @(posedge clk_core) disable iff (!core_rst_n)
+      $past(core_rst_n, 3) && $past(ctl_sel[t], 2) |-> $past(tile_enable_q[t], 3) && $past(tile_enable_q[t], 2) && $past(tile_enable_q[t]) && tile_enable_q[t]
+    );
+    a_gate_around_tag : assert property (
+      @(posedge clk_core) disable iff (!core_rst_n)
+      $past(core_rst_n, 4) && $past(tile_smp_epoch[t], 3) |-> $past(tile_enable_q[t], 4) && $past(tile_enable_q[t], 3) && $past(tile_enable_q[t], 2) && $past(tile_enable_q[t]) && tile_enable_q[t]
     );
   end
 

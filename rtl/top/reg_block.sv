@@ -36,10 +36,12 @@ module reg_block #(
   input  logic [31:0]                   mem_rdata,
 
   input  logic                          collect_busy,
+  input  logic [NUM_TILES-1:0]          collect_todo,
   input  logic                          collect_req,
   input  logic [2:0]                    collect_tile,
   input  logic [7:0]                    collect_addr,
   input  logic                          feed_busy,
+  input  logic                          feed_active,
   input  logic                          feed_req,
   input  logic [2:0]                    feed_tile,
   input  logic [1:0]                    feed_addr,
@@ -47,6 +49,7 @@ module reg_block #(
   output logic                          feed_grant,
   output logic [27:0]                   collect_rdata,
 
+  output logic [NUM_TILES-1:0]          tile_busy,
   output logic [NUM_TILES-1:0]          ctl_sel,
   output logic                          ctl_we,
   output logic                          ctl_mdl,
@@ -92,6 +95,7 @@ module reg_block #(
   logic [5:0]                     write_pointer_read;
   logic [5:0]                     read_pointer_read;
   logic                           host_req;
+  logic                           host_active;
   logic                           host_grant;
   logic [31:0]                    bus_rdata;
 
@@ -282,6 +286,7 @@ module reg_block #(
 
   // Pass tile accesses to the bus
   assign host_req = (state_q == TILE_REQ);
+  assign host_active = ((state_q == IDLE) & acc_start & is_tile) | host_req;
 
   ctl_bus #(
     .NUM_TILES (NUM_TILES)
@@ -290,22 +295,26 @@ module reg_block #(
     .rst_n        (rst_n),
     .test_enable  (test_enable),
     .collect_busy (collect_busy),
+    .collect_todo (collect_todo),
     .collect_req  (collect_req),
     .collect_tile (collect_tile),
     .collect_addr (collect_addr),
     .feed_busy    (feed_busy),
+    .feed_active  (feed_active),
     .feed_req     (feed_req),
     .feed_tile    (feed_tile),
     .feed_addr    (feed_addr),
     .feed_wdata   (feed_wdata),
     .feed_grant   (feed_grant),
     .host_busy    (host_busy),
+    .host_active  (host_active),
     .host_req     (host_req),
     .host_we      (acc_we),
     .host_tile    (acc_addr[10:8]),
     .host_addr    (acc_addr[7:0]),
     .host_wdata   (acc_wdata),
     .host_grant   (host_grant),
+    .tile_busy    (tile_busy),
     .ctl_sel      (ctl_sel),
     .ctl_we       (ctl_we),
     .ctl_mdl      (ctl_mdl),

@@ -15,6 +15,7 @@ module smp_feeder #(
   input  logic [NUM_TILES-1:0]          chan_enable,
   input  logic [16:0]                   interval,
   input  logic [NUM_TILES-1:0]          shadow_loaded,
+  output logic [NUM_TILES-1:0]          chan_live,
 
   output logic [NUM_TILES-1:0][3:0]     tile_smp_i,
   output logic [NUM_TILES-1:0][3:0]     tile_smp_q,
@@ -46,9 +47,10 @@ module smp_feeder #(
   logic                  tick_port;
   logic                  tick_far;
   logic                  state_enable_q;
-  logic                  broadcast_enable_q;
+  logic                  listen_q;
+  logic [NUM_TILES-1:0]  feed_enable_q;
   logic                  clk_state;
-  logic                  clk_broadcast;
+  logic                  clk_listen;
 
   logic [17:0]           index_next_q;
   logic [17:0]           length_q;
@@ -59,17 +61,6 @@ module smp_feeder #(
   logic [NUM_TILES-1:0]  first_q;
   logic [NUM_TILES-1:0]  underrun_q;
 
-  // Keep one broadcast register set per tile, so that each long wire to a
-  // tile has a whole cycle. The sets hold equal values and would else be
-  // merged.
-  (* keep *) logic [NUM_TILES-1:0][3:0]  broadcast_i_q;
-  (* keep *) logic [NUM_TILES-1:0][3:0]  broadcast_q_q;
-  (* keep *) logic [NUM_TILES-1:0]       broadcast_valid_q;
-  (* keep *) logic [NUM_TILES-1:0]       broadcast_epoch_q;
-  (* keep *) logic [NUM_TILES-1:0]       broadcast_run_q;
-  (* keep *) logic [NUM_TILES-1:0]       broadcast_start_q;
-  (* keep *) logic [NUM_TILES-1:0]       broadcast_load_q;
-
   logic                  marked;
   logic                  reached;
   logic                  guard_open;
@@ -79,17 +70,25 @@ module smp_feeder #(
   logic [NUM_TILES-1:0]  decide_start;
   logic [NUM_TILES-1:0]  decide_load;
   logic [NUM_TILES-1:0]  decide_underrun;
+  logic [NUM_TILES-1:0]  live;
 
-  // Register the sample port
+  // Register the sample port. The count needs the valid bit in every cycle,
+  // the sample bits load only while some channel listens.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk_listen or negedge rst_n) begin
     if (!rst_n) begin
       port_i <= '0;
       port_q <= '0;
-      port_valid <= 1'b0;
     end else begin
       port_i <= smp_i;
       port_q <= smp_q;
-      port_valid <= smp_valid;
     end
   end
 
@@ -104,14 +103,21 @@ module smp_feeder #(
     end
   end
 
+  // Find the channels that take samples and tags: enabled, running, or
+  // decided to run at a boundary now
+  assign live = chan_enable | running_q | decide_run;
+  assign chan_live = live;
+
   // Register the gate enables
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_enable_q <= 1'b0;
-      broadcast_enable_q <= 1'b0;
+      listen_q <= 1'b0;
+      feed_enable_q <= '0;
     end else begin
       state_enable_q <= smp_valid | port_valid | tick_port | (guard_left_q > 11'd1);
-      broadcast_enable_q <= smp_valid | port_valid;
+      listen_q <= |live;
+      feed_enable_q <= {NUM_TILES{smp_valid | port_valid}} & live;
     end
   end
 
@@ -122,11 +128,11 @@ module smp_feeder #(
     .gated_clk   (clk_state)
   );
 
-  olt_clock_gate u_gate_broadcast (
+  olt_clock_gate u_gate_listen (
     .clk         (clk),
-    .enable      (broadcast_enable_q),
+    .enable      (listen_q),
     .test_enable (test_enable),
-    .gated_clk   (clk_broadcast)
+    .gated_clk   (clk_listen)
   );
 
   // Decide the boundary
@@ -137,8 +143,9 @@ module smp_feeder #(
   assign make_restart = marked & ~guard_open;
 
   // Decide every channel in every cycle, from the state of the cycle
-  // before, so that a boundary only selects the result.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // before, so that a boundary only selects the result. The decisions stay
+  // 0 while no channel listens, because each needs the enable bit.
+  always_ff @(posedge clk_listen or negedge rst_n) begin
     if (!rst_n) begin
       decide_run <= '0;
       decide_start <= '0;
@@ -235,47 +242,70 @@ module smp_feeder #(
     end
   end
 
-  // Register the broadcast for each tile
-  always_ff @(posedge clk_broadcast or negedge rst_n) begin
-    if (!rst_n) begin
-      broadcast_i_q <= '0;
-      broadcast_q_q <= '0;
-      broadcast_valid_q <= '0;
-      broadcast_epoch_q <= '0;
-      broadcast_run_q <= '0;
-      broadcast_start_q <= '0;
-      broadcast_load_q <= '0;
-    end else begin
-      for (int t = 0; t < NUM_TILES; t++) begin
-        broadcast_i_q[t] <= port_i;
-        broadcast_q_q[t] <= port_q;
-        broadcast_valid_q[t] <= port_valid;
-        broadcast_epoch_q[t] <= make_boundary;
-        broadcast_run_q[t] <= make_boundary & decide_run[t];
-        broadcast_start_q[t] <= make_boundary & decide_start[t];
-        broadcast_load_q[t] <= make_boundary & decide_load[t];
+  // Register the broadcast for each tile on a clock of its own, which runs
+  // only while the channel listens. A stopped channel's wires then hold.
+  for (genvar t = 0; t < NUM_TILES; t++) begin : g_broadcast
+    logic clk_feed;
+
+    // Keep one register set per tile, so that each long wire to a tile has
+    // a whole cycle. The sets hold equal values and would else be merged.
+    (* keep *) logic [3:0] broadcast_i_q;
+    (* keep *) logic [3:0] broadcast_q_q;
+    (* keep *) logic       broadcast_valid_q;
+    (* keep *) logic       broadcast_epoch_q;
+    (* keep *) logic       broadcast_run_q;
+    (* keep *) logic       broadcast_start_q;
+    (* keep *) logic       broadcast_load_q;
+
+    olt_clock_gate u_gate_broadcast (
+      .clk         (clk),
+      .enable      (feed_enable_q[t]),
+      .test_enable (test_enable),
+      .gated_clk   (clk_feed)
+    );
+
+    // Tag only a channel that listens in this cycle too, so that the next
+    // cycle always clears the tag
+    always_ff @(posedge clk_feed or negedge rst_n) begin
+      if (!rst_n) begin
+        broadcast_i_q <= '0;
+        broadcast_q_q <= '0;
+        broadcast_valid_q <= 1'b0;
+        broadcast_epoch_q <= 1'b0;
+        broadcast_run_q <= 1'b0;
+        broadcast_start_q <= 1'b0;
+        broadcast_load_q <= 1'b0;
+      end else begin
+        broadcast_i_q <= port_i;
+        broadcast_q_q <= port_q;
+        broadcast_valid_q <= port_valid;
+        broadcast_epoch_q <= make_boundary & live[t];
+        broadcast_run_q <= make_boundary & decide_run[t];
+        broadcast_start_q <= make_boundary & decide_start[t];
+        broadcast_load_q <= make_boundary & decide_load[t];
       end
     end
-  end
 
-  assign tile_smp_i = broadcast_i_q;
-  assign tile_smp_q = broadcast_q_q;
-  assign tile_smp_valid = broadcast_valid_q;
-  assign tile_smp_epoch = broadcast_epoch_q;
-  assign tile_epoch_run = broadcast_run_q;
-  assign tile_epoch_start = broadcast_start_q;
-  assign tile_epoch_load = broadcast_load_q;
+    assign tile_smp_i[t] = broadcast_i_q;
+    assign tile_smp_q[t] = broadcast_q_q;
+    assign tile_smp_valid[t] = broadcast_valid_q;
+    assign tile_smp_epoch[t] = broadcast_epoch_q;
+    assign tile_epoch_run[t] = broadcast_run_q;
+    assign tile_epoch_start[t] = broadcast_start_q;
+    assign tile_epoch_load[t] = broadcast_load_q;
+  end
 
   assign chan_running = running_q;
   assign epoch_count = epoch_count_q;
 
-  // Check that a sample reaches the tile pins two edges after the port
+  // Check that a sample reaches the pins of a listening tile two edges after
+  // the port
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_check
     // Written forward from the port, so that a start from any register state
     // gives no false failure before the first sample
     a_sample_two_edges : assert property (
       @(posedge clk) disable iff (!rst_n)
-      $past(rst_n, 2) && $past(smp_valid, 2) |-> tile_smp_valid[t] && (tile_smp_i[t] == $past(smp_i, 2)) && (tile_smp_q[t] == $past(smp_q, 2))
+      $past(rst_n, 2) && $past(smp_valid, 2) && $past(listen_q, 2) && $past(live[t], 2) |-> tile_smp_valid[t] && (tile_smp_i[t] == $past(smp_i, 2)) && (tile_smp_q[t] == $past(smp_q, 2))
     );
     a_tag_with_sample : assert property (
       @(posedge clk) disable iff (!rst_n)
@@ -283,7 +313,7 @@ module smp_feeder #(
     );
     a_valid_two_edges : assert property (
       @(posedge clk) disable iff (!rst_n)
-      port_valid |=> tile_smp_valid[t] && tile_smp_epoch[t] == $past(make_boundary)
+      port_valid && feed_enable_q[t] |=> tile_smp_valid[t] && tile_smp_epoch[t] == $past(make_boundary && live[t])
     );
   end
 
