@@ -9,7 +9,6 @@ module olt_tb;
   localparam int NUM_TILES          = 5;
   localparam int SCAN_CHAINS        = 2 * NUM_TILES + 3;
   localparam int STIM_DEPTH         = 1 << 21;
-  localparam int PRESET_CYCLES      = 4;
   localparam int SETUP_RESET_CYCLES = 10;
   localparam int DRAIN_CYCLES       = 50000;
   localparam int QUIET_CYCLES       = 2000;
@@ -42,6 +41,7 @@ module olt_tb;
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
   logic setup_reset = 1'b0;
+  logic power_up_bypass = 1'b1;
   logic stim_core_reset = 1'b0;
   logic stim_reg_reset = 1'b0;
   logic host_core_reset;
@@ -112,7 +112,7 @@ module olt_tb;
     .dump_last  (dump_last),
     .dump_ready (dump_ready),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (power_up_bypass),
     .scan_in    ({SCAN_CHAINS{1'b0}}),
     .scan_out   (scan_out)
   );
@@ -308,6 +308,15 @@ module olt_tb;
     $display("olt_tb: run %s, clk_core %0.3f ns, clk_reg %0.3f ns delayed %0.3f ns",
              test_name, core_period_ns, reg_period_ns, reg_phase_ns);
 
+    // Reset every flop before the first clock edge. Test mode takes the
+    // resets straight from the ports, so the reset seen inside falls even
+    // where its synchronizer started low, and no clocked check ever meets
+    // the state from before the reset.
+    #0.5;
+    setup_reset = 1'b1;
+    #0.5;
+    power_up_bypass = 1'b0;
+
     // Start both clocks
     fork
       forever #(core_period_ns / 2.0) clk_core = !clk_core;
@@ -323,12 +332,7 @@ module olt_tb;
     $display("olt_tb: %0d stimulus lines, %0d host operations, %0d expected words", stim_count, op_count, expect_count);
     case_ready = 1'b1;
 
-    // Reset both domains together. The resets fall only after the reset synchronizers have filled,
-    // because in a two-state simulator a flop behind a closed clock gate takes its asynchronous reset
-    // only from a falling edge of the synchronized reset.
-    repeat (PRESET_CYCLES) @(posedge clk_reg);
-    #0.001;
-    setup_reset = 1'b1;
+    // Hold both domains in reset together
     repeat (SETUP_RESET_CYCLES) @(posedge clk_reg);
     #0.001;
     setup_reset = 1'b0;
