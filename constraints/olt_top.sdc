@@ -159,6 +159,10 @@ if {$sdc_mode eq "func"} {
   # Reset ports: assertion is asynchronous and release is synchronized, so
   # only the wire to the synchronizers is bounded, by one core period
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-  # Reset ports: no hold on an asynchronous assertion
-  set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+  # Reset ports: no hold on an asynchronous assertion. The layout keeps the
+  # removal checks from the ports, because scan shift times the ports as
+  # data into the synchronizers and the layout repairs hold in this mode only.
+  if {$test_ports ne "free"} {
+    set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+  }
 }

@@ -14,8 +14,10 @@ the band.
 You build the tile's views with ``make views-tile``, the floorplan and power
 grid with ``make floorplan-top``, the placement with ``make place-top``, a
 trial global route with ``make route-trial-top``, the pictures with ``make
-picture-top`` and the floorplan check with ``make check-floorplan-top``. Each
-target builds what it needs first. The scripts are in ``flow/top/`` and their
+picture-top`` and the floorplan check with ``make check-floorplan-top``. The
+clock tree, the routing, and the GDS with the top's own views follow with
+``make cts-top``, ``make route-top`` and ``make finish-top``. Each target
+builds what it needs first. The scripts are in ``flow/top/`` and their
 settings in ``flow/top.mk``. They find every tile, SRAM and port by query and
 derive every size from the tile's LEF, so a new tile size or a new netlist
 needs no edit.
@@ -287,8 +289,11 @@ Channels and band
 
 A channel between tiles must never be wider than 40 um, and it carries none of
 the top's cells. Its rows are removed and a placement blockage covers it. Each
-SRAM keeps a 2 um halo on its pin edge only, and the rows keep 1 um clear of
-every macro edge, so that no rail runs onto a macro's Metal1 obstruction.
+SRAM keeps a 2 um halo on its pin edge only. The rows keep 1 um clear above
+and below every macro, so that no rail runs onto a macro's Metal1
+obstruction, and 4 um clear beside it, because the SRAMs' n-wells and buried
+n-layer reach their sides and the kit asks for up to 3.2 um of p-well between
+those and a cell's n-well.
 
 The SRAM column is as high as the tiles beside it. The six SRAMs and their
 back-to-back gaps take 793.4 um of the 1,077.30 um, and the rest is shared
@@ -466,8 +471,9 @@ of the clock. The same placement rerun with both test ports held low
 (``SDC_TEST_PORTS=held``) gave -1.076 ns on W1's ``rst_n``, so the failures
 follow from how the reset net is buffered, not from the test ports. The trial global route's estimate meets setup. Its hold misses are on
 the carrier model's data inputs, which need 0.96 ns of hold at the slow
-corner, and are left to hold repair after the clock tree. Clock tree, timing
-repair, detailed routing and sign-off were not run on this floorplan.
+corner, and are left to hold repair after the clock tree. The clock tree,
+the reset tree that mends these paths, routing and sign-off are described in
+the run record "Top clock tree, routing and sign-off".
 
 Floorplan check
 ---------------

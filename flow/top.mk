@@ -4,8 +4,10 @@ TOP_DIR := $(BUILD)/olt_top
 TOP_NETLIST := $(TOP_DIR)/synth/olt_top.v
 TOP_SDC := constraints/olt_top.sdc
 
-# Slow-corner view of the hardened tile, from the tile's flow
+# Views of the hardened tile, from the tile's flow, and of the SRAMs
 TILE_SLOW_LIB := $(TILE_VIEWS)/olt_tile_slow.lib
+TILE_FAST_LIB := $(TILE_VIEWS)/olt_tile_fast.lib
+SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 
 # Floorplan settings
 TOP_UTILIZATION := 52
@@ -16,6 +18,7 @@ TOP_TILE_CHANNEL := 20
 TOP_SAMPLE_STRIP := 40
 TOP_SRAM_GAP := 2
 TOP_SRAM_HALO := 2
+TOP_ROW_HALO_X := 4.0
 
 # The SRAM pin channels share the column's spare height, but are never lower
 # than this, and global placement fills them to 70% at most
@@ -31,10 +34,11 @@ TOP_ENV = DESIGN=olt_top RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SDC_TEST_POR
 	FLOW_DIR=flow MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
 	LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" \
 	MACRO_LEFS="$(SRAM_LEFS) $(TILE_LEF)" MACRO_SLOW_LIBS="$(SRAM_SLOW_LIBS) $(TILE_SLOW_LIB)" \
+	MACRO_FAST_LIBS="$(SRAM_FAST_LIBS) $(TILE_FAST_LIB)" \
 	TOP_UTILIZATION=$(TOP_UTILIZATION) AREA_GROWTH=$(TOP_GROWTH) TOP_ASPECT_RATIO=$(TOP_ASPECT) \
 	NOTCH_WIDTH_SHARE=$(word 1,$(TOP_NOTCH)) NOTCH_HEIGHT_SHARE=$(word 2,$(TOP_NOTCH)) \
 	TILE_CHANNEL=$(TOP_TILE_CHANNEL) SAMPLE_STRIP=$(TOP_SAMPLE_STRIP) \
-	SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) SRAM_GAP=$(TOP_SRAM_GAP) SRAM_HALO=$(TOP_SRAM_HALO) \
+	SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) SRAM_GAP=$(TOP_SRAM_GAP) SRAM_HALO=$(TOP_SRAM_HALO) ROW_HALO_X=$(TOP_ROW_HALO_X) \
 	SRAM_CHANNEL_DENSITY=$(TOP_SRAM_CHANNEL_DENSITY)
 
 TOP_FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/top/checks.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_SLOW_LIB)
@@ -61,6 +65,77 @@ route-trial-top: $(TOP_DIR)/reports/3_5_route_trial.rpt
 
 $(TOP_DIR)/reports/3_5_route_trial.rpt: $(TOP_DIR)/3_4_place.odb flow/top/route_trial.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
 	$(TOP_ENV) $(PNR) flow/top/route_trial.tcl 2>&1 | tee $(TOP_DIR)/logs/3_5_route_trial.log
+
+# Clock trees, reset and scan enable trees, then repair at both corners
+# IHP's fanout limit of 8 holds on clock nets too. Hold into the SRAMs needs
+# a margin of 0.1 ns. Each SRAM's clock leads its read registers by 0.1 ns
+# at placement, which global routing took down by 65 ps.
+TOP_CTS_ENV = CTS_FANOUT=8 CTS_MAX_SKEW=0.15 CTS_SRAM_LEAD=0.1 HOLD_MARGIN=0.1
+
+cts-top: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(TOP_DIR)/3_4_place.odb flow/top/cts.tcl flow/top/corners.tcl $(PNR_HOOKS) $(TOP_FLOW_COMMON) $(TILE_LIBS)
+	$(TOP_ENV) $(TOP_CTS_ENV) $(PNR) flow/top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/4_cts.log
+
+# Tile antenna diodes, global route, repair, fill and detailed route
+# The antenna margin keeps repaired nets 10% under the kit's ratios.
+TOP_ROUTE_ENV = HOLD_MARGIN=0.1 ANTENNA_MARGIN=10
+
+route-top: $(TOP_DIR)/5_route.odb
+
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb flow/top/route.tcl flow/top/corners.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
+	$(TOP_ENV) $(TOP_ROUTE_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/5_route.log
+
+# Final database, DEF and netlist
+TOP_FINAL := $(TOP_DIR)/final
+
+finish-top: $(TOP_FINAL)/olt_top.odb $(TOP_FINAL)/olt_top.gds views-top
+
+$(TOP_FINAL)/olt_top.odb $(TOP_FINAL)/olt_top.def $(TOP_FINAL)/olt_top.v &: $(TOP_DIR)/5_route.odb flow/top/finish.tcl flow/top/corners.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
+	@mkdir -p $(TOP_FINAL)
+	$(TOP_ENV) FINAL_DIR=$(TOP_FINAL) $(PNR) flow/top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/6_finish.log
+
+# GDS, merged from the kit's cells and SRAMs and the tile's own GDS
+# KLayout finds the LEF files of its technology file relative to the DEF's
+# folder, and a DEF read with paths that miss streams without its vias,
+# warning only. The layer map puts pins on datatype 2, as the kit's cells
+# and the tile have them. Some cells inside the SRAMs' GDS are empty.
+TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds) $(TILE_DIR)/final/olt_tile.gds
+TOP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_LEF)
+	@mkdir -p $(TOP_FINAL)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_LEF) \
+		--reference-dir $(TOP_FINAL) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(TOP_FINAL)/olt_top.gds: $(TOP_FINAL)/olt_top.def $(TOP_DIR)/klayout.lyt $(TOP_GDS_CELLS)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=olt_top -rd in_def=$< \
+		-rd in_files="$(TOP_GDS_CELLS)" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
+
+# Views of the top for the chip: a LEF abstract and one timing view a corner,
+# each written in a session of its own, from the constraints without their
+# driving cells
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_LIBS := $(foreach corner,slow fast typ,$(TOP_VIEWS)/olt_top_$(corner).lib)
+TOP_VIEW_MACRO_LIBS_slow := $(SRAM_SLOW_LIBS) $(TILE_SLOW_LIB)
+TOP_VIEW_MACRO_LIBS_fast := $(SRAM_FAST_LIBS) $(TILE_FAST_LIB)
+TOP_VIEW_MACRO_LIBS_typ := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+	$(TILE_VIEWS)/olt_tile_typ.lib
+
+views-top: $(TOP_VIEWS)/olt_top.lef $(TOP_VIEW_LIBS)
+
+$(TOP_VIEWS)/olt_top.lef: $(TOP_FINAL)/olt_top.odb flow/top/abstract.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) VIEW_SOURCE=$< VIEW_FILE=$@ $(PNR) flow/top/abstract.tcl 2>&1 | tee $(TOP_DIR)/logs/views_lef.log
+
+$(TOP_VIEWS)/olt_top_%.lib: $(TOP_FINAL)/olt_top.odb flow/top/timing_model.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
+	@mkdir -p $(@D)
+	$(TOP_ENV) SDC_DRIVERS=0 VIEW_CORNER=$* VIEW_LIB=$(TILE_CORNER_LIB_$*) VIEW_MACRO_LIBS="$(TOP_VIEW_MACRO_LIBS_$*)" \
+		VIEW_SOURCE=$< VIEW_FILE=$@ $(PNR) flow/top/timing_model.tcl 2>&1 | tee $(TOP_DIR)/logs/views_$*.log
 
 # Pictures of the floorplan and the placement
 picture-top: $(TOP_DIR)/images/2_2_pdn.png $(TOP_DIR)/images/3_4_place.png
@@ -90,4 +165,4 @@ check-floorplan-top: $(TOP_DIR)/3_4_place.def
 		--max-channel $(TOP_MAX_CHANNEL) --max-layer $(TOP_MAX_LAYER) \
 		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits signoff/olt_top.limits.toml
 
-.PHONY: floorplan-top place-top route-trial-top picture-top check-floorplan-top
+.PHONY: floorplan-top place-top route-trial-top cts-top route-top finish-top views-top picture-top check-floorplan-top

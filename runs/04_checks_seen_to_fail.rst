@@ -60,3 +60,17 @@ and failed. None of the bad inputs is committed.
    * - reset and scan enable trees
      - an inverter put between the placed tile's reset buffer and one flop
      - the tree stage stops, naming the flop that takes the complement
+   * - SRAM clocks against their read registers (top, ``4_cts``, ``5_1_grt``
+       and ``5_route``)
+     - the top's global routes with each SRAM clock level with its read
+       registers at placement
+     - the route stage stopped, the code model's clock 15 ps after its
+       earliest read register
+   * - top router markers (``5_route``)
+     - the routed top's marker report with a short to an obstruction away from
+       the die's outline and a Metal2 spacing marker added
+     - 13 markers, 2 of them counted against the stage, which stops
+   * - top reset and scan enable trees
+     - an inverter put between a buffer of the placed top's ``scan_en`` and one
+       scan flop
+     - the tree stage stops, naming the inverter

@@ -130,3 +130,14 @@ in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 361,040
      - 05_tile_layout
+   * - 07
+     -
+     - top (5 tiles)
+     - routed, sign-off
+     - +0.471
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 275,166
+     - 07_top_layout

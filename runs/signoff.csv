@@ -18,8 +18,33 @@ olt_tile,excepted_endpoints,0
 olt_tile,exceptions,2
 olt_tile,hold_slack_ns,0.085127
 olt_tile,period_ns,7.142
-olt_tile,power_mw,6.8381
+olt_tile,power_mw,6.55849
 olt_tile,setup_slack_ns,0.701395
 olt_tile,synth_cells,17062
 olt_tile,timed_endpoints,18746
 olt_tile,wire_length_um,946476
+olt_top,bench_ack_cycles_max,16
+olt_top,bench_dropped,0
+olt_top,bench_epoch_cycles,271
+olt_top,bench_epochs,7
+olt_top,bench_epochs_with_records,6
+olt_top,bench_guard_ticks,0
+olt_top,bench_guard_ticks_read,4
+olt_top,bench_host_ops,331
+olt_top,bench_ready_low_cycles,0
+olt_top,bench_records,30
+olt_top,bench_underrun_mask,0
+olt_top,bench_words,780
+olt_top,cell_area_um2,278353
+olt_top,core_area_um2,7.39666e+06
+olt_top,die_area_um2,7.44312e+06
+olt_top,excepted_endpoints,1124
+olt_top,exceptions,12
+olt_top,hold_slack_ns,0.016105
+olt_top,max_delays_ns,7.142
+olt_top,period_ns,7.142
+olt_top,power_mw,39.2772
+olt_top,setup_slack_ns,1.10595
+olt_top,synth_cells,11211
+olt_top,timed_endpoints,16146
+olt_top,wire_length_um,1.51398e+06
