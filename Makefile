@@ -78,3 +78,6 @@ clean:
 
 # Continuous integration
 include ci.mk
+
+# Sign-off and hand-off
+include signoff.mk

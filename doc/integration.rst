@@ -10,6 +10,9 @@ from the chip around it. Ports and registers are in the interface document
 Views
 -----
 
+After ``make signoff``, whose extraction gives the parasitics, ``make handoff``
+collects both levels' views in ``build/handoff``. None of them is committed.
+
 .. list-table::
    :header-rows: 1
 
@@ -17,26 +20,23 @@ Views
      - tile (``olt_tile``)
      - top (``olt_top``)
    * - GDS
-     - ``build/olt_tile/final/olt_tile.gds``
-     - ``build/olt_top/final/olt_top.gds``
+     - ``olt_tile.gds``
+     - ``olt_top.gds``
    * - LEF
-     - ``build/olt_tile/views/olt_tile.lef``
-     - ``build/olt_top/views/olt_top.lef``
-   * - Liberty, slow and fast
-     - ``build/olt_tile/views/olt_tile_{slow,fast}.lib``
-     - ``build/olt_top/views/olt_top_{slow,fast}.lib``
+     - ``olt_tile.lef``
+     - ``olt_top.lef``
+   * - Liberty, slow, typical and fast
+     - ``olt_tile_{slow,typ,fast}.lib``
+     - ``olt_top_{slow,typ,fast}.lib``
    * - netlist
-     - ``build/olt_tile/final/olt_tile.v``
-     - ``build/olt_top/final/olt_top.v`` and the flat netlist
-       ``build/olt_top/final/olt_top_flat.v``
-   * - parasitics
-     - ``build/olt_tile/final/olt_tile_*.spef``
-     - ``build/olt_top/final/olt_top_*.spef``
+     - ``olt_tile.v``
+     - ``olt_top.v``, and ``olt_top_flat.v`` with the tiles flattened in
+   * - parasitics, per corner
+     - ``olt_tile_CORNER.spef``
+     - ``olt_top_CORNER.spef``
    * - constraints
-     - ``constraints/olt_tile.sdc``
-     - ``constraints/olt_top.sdc``
-
-``make views`` builds them all from a clean checkout. None is committed.
+     - ``olt_tile.sdc``
+     - ``olt_top.sdc``
 
 Clocks and resets
 -----------------

@@ -512,6 +512,17 @@ The tile is larger than the plan's first estimate (0.667 mm2 against 0.47 mm2
 at 58%), because the estimate left out the scan flops, so the outline is
 derived again from the tile's size (Hollandite-OLT floorplan).
 
+RTL freeze
+----------
+
+The RTL is frozen from commit c382ed4 on, after the first full pass took
+both levels to GDS and sign-off. From there on a change is an ECO: a script on
+the frozen database, with any RTL change as a patch in ``eco/``. The outline
+derived from that pass, with the tile at 58% of its placed, scanned and
+repaired cell area (361,040 um2), is a tile of 598 x 1,041 um and an L of
+3,124 x 2,232 um with a notch of 1,250 x 1,004 um, 5.72 mm2 in all
+(Hollandite-OLT floorplan).
+
 Sample pipeline
 ---------------
 

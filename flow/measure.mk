@@ -182,6 +182,10 @@ $(FLAT_RUNS:%=flat-timing-%): flat-timing-%:
 # Utilization of each level's final layout, as the floorplan checks compute it.
 # The plan's targets bound the final layout, so a level fails only above its
 # target. The checks' other findings are shown and left to them.
+# The specification sizes each level at its utilization, so a layout well
+# under the target misses it as much as one over it
+UTILIZATION_BAND := 2
+
 utilization:
 	@$(call measure_need,$(MEASURE_TILE_DEF) $(MEASURE_TOP_DEF) $(TILE_LEF))
 	@mkdir -p $(MEASURE_DIR)
@@ -206,10 +210,10 @@ utilization:
 		target=$$(test $$level = tile && echo $(TILE_UTILIZATION) || echo $(TOP_UTILIZATION)); \
 		if [ -z "$$value" ]; then echo "utilization: FAIL, the $$level check gave no utilization"; failed=1; continue; fi; \
 		echo "FIGURE utilization_$$level $$value"; \
-		if awk -v value=$$value -v target=$$target 'BEGIN { exit !(value <= target) }'; then \
-			echo "utilization: $$level $$value% is within the $$target% target"; \
+		if awk -v value=$$value -v target=$$target -v band=$(UTILIZATION_BAND) 'BEGIN { exit !(value >= target - band && value <= target + band) }'; then \
+			echo "utilization: $$level $$value% meets the $$target% target within $(UTILIZATION_BAND) points"; \
 		else \
-			echo "utilization: FAIL, $$level $$value% is over the $$target% target"; failed=1; \
+			echo "utilization: FAIL, $$level $$value% misses the $$target% target by more than $(UTILIZATION_BAND) points"; failed=1; \
 		fi; \
 	done; \
 	test $$failed -eq 0

@@ -120,7 +120,7 @@ in the last column gives the paths, the diagnosis and the fix.
      - 260,029
      - 03_top_placement
    * - 05
-     -
+     - 70f3da8
      - tile
      - routed, sign-off
      - +0.701
@@ -131,7 +131,7 @@ in the last column gives the paths, the diagnosis and the fix.
      - 361,040
      - 05_tile_layout
    * - 07
-     -
+     - RTL of 2d00e0f, before the trunk gates
      - top (5 tiles)
      - routed, sign-off
      - +0.471
@@ -141,3 +141,36 @@ in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 275,166
      - 07_top_layout
+   * - 09
+     - 22ceecc
+     - tile
+     - SIGNOFF PASS
+     - +0.701
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 361,040
+     - 09_signoff
+   * - 09
+     - 22ceecc
+     - top (5 tiles, trunk gates)
+     - SIGNOFF PASS
+     - +1.106
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 278,353
+     - 09_signoff
+   * - 10
+     - 22ceecc
+     - block, flat
+     - own measurements
+     - +0.758
+     - 0
+     - +0.016
+     -
+     -
+     -
+     - 10_final_measurements
