@@ -159,6 +159,13 @@ of at most about 491,000 um2 (about 531 x 925 um). With five tiles the share
 grows by the northeast tile's footprint, and the top sits at 30.0%. The
 target stays missed until the tile shrinks to that size.
 
+The first full pass (run 10) gives the outline for the RTL freeze. The tile's
+placed, scanned and repaired cell area is 361,040 um2, 7.5% over its scanned
+synthesized area rather than the 15% allowed, so the final tile sits at 54.2%.
+At 58% the tile needs 622,500 um2, which is 598 x 1,041 um at the same aspect.
+The same steps then give an L of 3,124 x 2,232 um with a notch of
+1,250 x 1,004 um, 5.72 mm2 in all, and the top at 32.6%.
+
 Arrangement
 -----------
 
