@@ -190,10 +190,12 @@ A run has three phases:
 #. Setup. ``smp_valid`` and ``epoch_tick`` are low and ``dump_ready`` is high.
    Both resets are asserted for 10 ``clk_reg`` cycles and released together,
    and the host starts the setup operations in the same cycle. The resets
-   fall 4 ``clk_reg`` cycles after the start, once the reset synchronizers
-   hold their released state. A two-state simulator starts every flop at 0,
-   and a flop behind a closed clock gate then sees its asynchronous reset
-   only if the synchronized reset falls.
+   fall 0.5 ns after the start, before the first clock edge, while
+   ``test_mode`` is held high for the first nanosecond so that the resets
+   reach every flop straight from the ports. A flop behind a closed clock
+   gate sees its asynchronous reset only if the reset inside falls, which a
+   reset synchronizer that starts low would otherwise never show, and no
+   clocked check meets the state from before the reset.
 #. Traffic. From the first ``clk_core`` cycle after the last setup operation
    finished, one stimulus line is applied per cycle. The host starts each
    later operation once the traffic cycle has reached its issue cycle and the
