@@ -10,7 +10,7 @@ SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 signoff: finish-tile views-tile finish-top
 	$(SIGNOFF) run signoff/olt_tile.toml -j 8 --out $(TILE_SIGNOFF)
 	$(SIGNOFF) run signoff/olt_top.toml -j 8 --out $(TOP_SIGNOFF)
-	$(MAKE) --no-print-directory measure \
+	$(MAKE) --no-print-directory measure MEASURE_TILE_STAGE=final/olt_tile MEASURE_TOP_STAGE=final/olt_top \
 		MEASURE_TILE_SPEF_slow=$(TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 		MEASURE_TILE_SPEF_typ=$(TILE_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 		MEASURE_TILE_SPEF_fast=$(TILE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \

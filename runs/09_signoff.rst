@@ -95,3 +95,9 @@ Not run by these configurations: the kit's extra DRC rules on the top
 (``extra_rules = false``, as the command allows above 10,000 cells), the
 density rules, and the stricter antenna deck that the closing notes describe.
 The top's hold margin at the fast corner is 16 ps.
+
+``make signoff`` was then run from a clean checkout of commit e066c18 (with
+the measurement stage's netlist selection mended in the next commit): both
+levels built to GDS and gave SIGNOFF PASS again in 19 minutes, and the own
+measurements gave the same figures as run 10, with only the two utilization
+misses failing.
