@@ -3,13 +3,15 @@ Hollandite-OLT floorplan
 
 ``olt_top`` is an L-shaped block. Its outline is a rectangle of aspect 1.4
 whose southwest corner is cut away for the front-end decimator, the notch
-taking 40% of the width and 45% of the height. The five tracking tiles line the
-outer edges of the L, two in the west arm and three in the south arm. The top's
-own logic fills a band that runs through the middle of the L along both inner
-edges of the notch, and a block above the band, east of the west tiles, that
-holds the six SRAMs in one column. Every tile faces the band with its pin edge,
+taking 40% of the width and 45% of the height. The outline is derived from the
+areas: the five tracking tiles at 58% utilization, and the top's cells and
+SRAMs at 52% of what the tiles leave. Three tiles stand in a row against the
+north edge, pushed to the east edge, and two stand in the east arm against the
+south edge. Every tile faces the band between the two rows with its pin edge,
 so the broadcast sample bus, the control bus and the dump return path stay in
-the band.
+the band. The six SRAMs stand in one column on the notch, west of the north
+row, and the register port has a pocket of the top's own at the east end of
+the south row.
 
 You build the tile's views with ``make views-tile``, the floorplan and power
 grid with ``make floorplan-top``, the placement with ``make place-top``, a
@@ -22,18 +24,19 @@ settings in ``flow/top.mk``. They find every tile, SRAM and port by query and
 derive every size from the tile's LEF, so a new tile size or a new netlist
 needs no edit.
 
-The figures below are for five tiles, from these targets run on the
-synthesized top netlist. The tile's views were written from its placed
-database, so every figure of the top is an estimate until the views are
-written again from the routed tile.
-
 Tile
 ----
 
-The tile's flow sizes the tile from its scanned, synthesized cell area plus 15%
-for the clock tree, fanout buffering and repair, at 58% utilization and an
-aspect of 1.741. Its 335,891 um2 of scanned cells give a die of
-618.72 x 1077.30 um (666,547 um2), against the first estimate of 517 x 900 um.
+The tile's flow sizes the tile from its scanned, synthesized cell area and
+the growth that the first full pass measured from that netlist to the routed
+tile, 7.5% (335,891 to 361,040 um2). The die is
+335,891 x 1.075 / 0.58 = 622,557 um2, rounded down to whole sites and rows,
+which gives 658.56 x 941.22 um (619,851 um2) at an aspect of 1.434. The
+aspect is chosen for the L. The two rows of tiles and a band of at least
+140 um must fit the L's height of about 2,030 um, so the tile can be at most
+945 um high, and the tallest tile is the narrowest, which leaves the widest
+pocket for the SRAM column.
+
 All tile pins are on the south edge, with the sample bus and epoch bits in the
 middle, the control and dump groups beside them and the scan ports at the ends,
 so one LEF serves every place.
@@ -43,21 +46,6 @@ rails under the rows and Metal4 stripes 2.2 um wide, VDD and VSS alternating
 every 25.2 um over the full height of the tile. The stripes are the tile's
 supply pins, and they must stay upright so that the top's Metal5 straps cross
 them, which is why no tile is ever turned by 90 degrees.
-
-.. list-table:: Tile after placement (``make place-tile``, report
-   ``build/olt_tile/reports/3_4_place.rpt``)
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - placed cells
-     - 18,637
-   * - cell area
-     - 348,370 um2, 52.3% of the die
-   * - worst slack, slow corner
-     - +0.513 ns
-   * - total negative slack
-     - 0
 
 Views of the tile
 -----------------
@@ -101,79 +89,82 @@ from the placement. The top's targets rebuild whenever the views change.
 Outline
 -------
 
-The arrangement of the tiles sets the outline, not the areas. The south arm
-must hold the strip for the sample pins, three tiles and two channels, and this
-is 60% of the width. The steps are:
+The outline follows from the areas of the first full pass, which the RTL
+freeze fixed, and the same steps run in ``flow/top/floorplan.tcl`` on every
+netlist:
 
-#. The tile pitch is the tile width plus a 20 um channel, rounded up to the
-   site width (0.48 um), which gives 638.88 um and channels of 20.16 um.
-#. The south arm needs the 40 um sample strip, rounded up to 40.32 um, and
-   40.32 + 2 x 638.88 + 618.72 = 1,936.80 um in all, so the width is
-   1,936.80 / 0.6 = 3,228.00 um.
-#. The height is the width over 1.4, rounded up to the row height (3.78 um),
-   which gives 2,305.80 um.
+#. The L holds the five tiles, 5 x 619,851 um2, and the top's cells and SRAMs
+   at 52%. The top's cells are its scanned netlist, 234,584 um2, grown by the
+   18.7% that the first pass measured to the routed top (278,405 um2), which
+   gives 278,451 um2. With the SRAMs' 571,428 um2 the top needs
+   849,879 / 0.52 = 1,634,383 um2, and the L 4,733,631 um2.
+#. The notch takes 0.40 x 0.45 = 18% of the bounding box, so the box is
+   4,733,631 / 0.82 = 5,772,721 um2.
+#. The width is the square root of 1.4 times the box, 2,842.9 um, rounded to
+   the site width (0.48 um), which gives 2,843.04 um. The height is the width
+   over 1.4, rounded to the row height (3.78 um), 2,029.86 um. The box is
+   5,770,973 um2, under the outline goal of 5,790,000 um2.
 #. The notch is 40% of the width and 45% of the height, rounded to the grid,
-   which gives 1,291.20 x 1,039.50 um.
-#. The west arm holds W0, W1 and one channel in 1,257.60 of the notch's
-   1,291.20 um.
-#. The band is the height left between the south tiles and the lower edges of
-   the west tiles. East of the inner corner it is
-   2,305.80 - 2 x 1,077.30 = 151.20 um, and west of it
-   2,305.80 - 1,077.30 - 1,039.50 = 189.00 um. The south tiles reach 37.80 um
-   above the notch.
+   1,137.12 x 914.76 um.
+#. The script then checks that the arrangement below fits, and widens the
+   outline a site at a time until it does. At five tiles it fits at once.
 
-The die is the L itself, a polygon, so rows, pins and the grid exist only
-inside the block and the sample pins sit on real edges of the die. The rows
-keep one row height and ten sites (3.78 and 4.80 um) from every edge, so that
-no rail lies on the die's edge. The tiles reach out to the die's edges.
-
-The outline is the same for five and six tiles, because the south arm's three
-tiles set the width and the aspect sets the height. Leaving out the northeast
-tile therefore adds its footprint to the top's share of the die.
-
-.. list-table:: Area of the top, after placement (``make place-top``, log
-   ``build/olt_top/logs/3_place.log``)
+.. list-table:: Area of the top (``make floorplan-top``, report
+   ``build/olt_top/reports/2_1_floorplan.txt``)
    :header-rows: 1
 
    * - item
      - um2
-   * - L (3,228.00 x 2,305.80 less the notch)
-     - 6,100,920
+   * - bounding box, 2,843.04 x 2,029.86
+     - 5,770,973
+   * - L, the box less the notch
+     - 4,730,781
    * - five tiles
-     - 3,332,735
+     - 3,099,249
    * - the top's share
-     - 2,768,185
-   * - the top's cells, scan flops and buffers included
-     - 260,029
+     - 1,631,532
+   * - the top's cells, scanned netlist and tie cells, at the floorplan
+     - 244,599
    * - SRAMs
      - 571,428
-   * - utilization (cells and SRAMs over the top's share)
-     - 30.0%
+   * - utilization at the floorplan, and with 18.7% growth
+     - 50.0%, 52.8%
 
-The utilization misses the 52% target. The cause is the tile's size: with
-tiles of 666,547 um2, the three tiles of the south arm fix the outline, and
-the top's share is whatever the tiles leave. With six tiles, 52% would need
-a share of 1,617,260 um2, and with three tiles across the south arm and a
-band of at least 145 um east of the corner this is possible only with a tile
-of at most about 491,000 um2 (about 531 x 925 um). With five tiles the share
-grows by the northeast tile's footprint, and the top sits at 30.0%. The
-target stays missed until the tile shrinks to that size.
-
-The first full pass (run 10) gives the outline for the RTL freeze. The tile's
-placed, scanned and repaired cell area is 361,040 um2, 7.5% over its scanned
-synthesized area rather than the 15% allowed, so the final tile sits at 54.2%.
-At 58% the tile needs 622,500 um2, which is 598 x 1,041 um at the same aspect.
-The same steps then give an L of 3,124 x 2,232 um with a notch of
-1,250 x 1,004 um, 5.72 mm2 in all, and the top at 32.6%.
+The die is the L itself, a polygon, so rows, pins and the grid exist only
+inside the block and the sample pins sit on real edges of the die. The rows
+keep one row height and ten sites (3.78 and 4.80 um) from every edge, so that
+no rail lies on the die's edge.
 
 Arrangement
 -----------
 
-Tile t takes the t-th place in the order of the data flow along the band, from
-the west edge to the east edge: the west tiles, then the south tiles from the
-inner corner eastwards. The dump collector reads the tiles in channel order,
-so its return path runs along the band in the same order. Orientation N leaves
-a tile's pins on its south edge, and FS mirrors them to its north edge.
+The arrangement is worked out from the data flow. The sample feeder and its
+broadcast registers sit at the inner corner, the register port at the east
+edge and the dump stream at the north edge. An SRAM is 784.48 um (model) or
+702.83 um (dump ring) wide and has all its pins on one long edge, so the
+column needs a pocket of at least about 800 um and channels that open into
+the band.
+
+* The north row stands against the east edge, its three tiles 4.80 um apart.
+  It ends 857.76 um from the west edge, and that pocket, above the notch,
+  holds the SRAM column. The column stands on the notch, so its lowest
+  channel opens into the band over its whole height.
+* The south row starts after the 40.32 um sample strip beside the notch and
+  ends 343.68 um short of the east edge. That pocket under the band's east
+  end holds the register port's front end, beside its pins.
+* The tiles' edges that face the band lie on the global router's gcell grid
+  (7.2 um). The north row therefore ends 1.44 um below the north edge and the
+  south row starts 1.98 um above the south edge.
+
+A first arrangement put the column in a pocket east of the north row, on a
+lane over the south row, with the register pocket under it. Its trial global
+route did not finish: 690 nets had to pass the 108 um lane between the south
+row and the lowest SRAM, on 629 tracks, and the gaps beside the model SRAMs
+were 152% full (run "Floorplan arrangements").
+
+Tile t takes the t-th place in the order of the data flow: the north row from
+the inner corner eastwards, then the south row the same way. Orientation N
+leaves a tile's pins on its south edge, and FS mirrors them to its north edge.
 Coordinates are the lower left and upper right corners in um.
 
 .. list-table:: Tiles
@@ -184,86 +175,79 @@ Coordinates are the lower left and upper right corners in um.
      - orientation
      - lower left
      - upper right
-   * - W0
+   * - N0
      - ``g_tile[0].u_tile``
      - N
-     - 0.00, 1,228.50
-     - 618.72, 2,305.80
-   * - W1
+     - 857.76, 1,087.20
+     - 1,516.32, 2,028.42
+   * - N1
      - ``g_tile[1].u_tile``
      - N
-     - 638.88, 1,228.50
-     - 1,257.60, 2,305.80
-   * - S0
+     - 1,521.12, 1,087.20
+     - 2,179.68, 2,028.42
+   * - N2
      - ``g_tile[2].u_tile``
-     - FS
-     - 1,331.52, 0.00
-     - 1,950.24, 1,077.30
-   * - S1
+     - N
+     - 2,184.48, 1,087.20
+     - 2,843.04, 2,028.42
+   * - S0
      - ``g_tile[3].u_tile``
      - FS
-     - 1,970.40, 0.00
-     - 2,589.12, 1,077.30
-   * - S2
+     - 1,177.44, 1.98
+     - 1,836.00, 943.20
+   * - S1
      - ``g_tile[4].u_tile``
      - FS
-     - 2,609.28, 0.00
-     - 3,228.00, 1,077.30
+     - 1,840.80, 1.98
+     - 2,499.36, 943.20
 
-The floorplan takes 4 to 6 tiles. A sixth tile takes the northeast place E0,
-above S2 and against the north edge with orientation N, and with four tiles W0
-is left out as well.
+The floorplan takes 4 to 6 tiles. A sixth tile takes the place S2, east of
+S1, and with four tiles N0 is left out as well, which widens the SRAM pocket.
+Six tiles do not fit the south arm of the L that their areas give, so the
+outline grows until they do.
 
-The SRAMs stand in one column, centred between W1 and the east edge, in
-back-to-back pairs of N under FS. An SRAM has all its pins on the bottom edge
-of its own outline, so each pin edge faces a logic channel. The lowest SRAM
-faces the band and the highest faces a strip under the dump pins at the north
-edge.
+The SRAMs stand in one column, centred in the pocket, in back-to-back pairs
+of N under FS. An SRAM has all its pins on the bottom edge of its own outline,
+so each pin edge faces a logic channel. The lowest SRAM faces the channel over
+the notch and the highest faces a strip under the dump pins at the north edge.
 
-.. list-table:: SRAMs, from the band upwards
+.. list-table:: SRAMs, from the notch upwards
    :header-rows: 1
 
    * - SRAM
      - instance
      - orientation
      - lower left
-     - upper right
      - pins face
    * - carrier model
      - ``u_mdl_feeder.u_mdl_carrier.u_macro``
      - N
-     - 1,850.40, 1,288.98
-     - 2,634.88, 1,407.76
-     - the band
+     - 36.48, 990.36
+     - the channel over the notch
    * - code model
      - ``u_mdl_feeder.u_mdl_code.u_macro``
      - FS
-     - 1,850.40, 1,409.94
-     - 2,634.88, 1,528.72
+     - 36.48, 1,111.32
      - channel A
    * - dump ring, bank 0
      - ``u_dump_ring.g_bank[0].u_ring.u_macro``
      - N
-     - 1,891.20, 1,602.72
-     - 2,594.03, 1,739.69
+     - 77.28, 1,311.66
      - channel A
    * - dump ring, bank 1
      - ``u_dump_ring.g_bank[1].u_ring.u_macro``
      - FS
-     - 1,891.20, 1,742.58
-     - 2,594.03, 1,879.55
+     - 77.28, 1,451.52
      - channel B
    * - dump ring, bank 2
      - ``u_dump_ring.g_bank[2].u_ring.u_macro``
      - N
-     - 1,891.20, 1,954.26
-     - 2,594.03, 2,091.23
+     - 77.28, 1,670.76
      - channel B
    * - dump ring, bank 3
      - ``u_dump_ring.g_bank[3].u_ring.u_macro``
      - FS
-     - 1,891.20, 2,094.12
-     - 2,594.03, 2,231.09
+     - 77.28, 1,810.62
      - north strip
 
 Channels and band
@@ -275,56 +259,58 @@ Channels and band
 
    * - space
      - height or width (um)
-   * - channels W0 to W1, S0 to S1 and S1 to S2
-     - 20.16
+   * - channels N0 to N1, N1 to N2 and S0 to S1
+     - 4.80
    * - sample strip between the notch and S0
      - 40.32
    * - band east of the inner corner
-     - 151.20
+     - 144.00
    * - band west of the inner corner
-     - 189.00
-   * - carrier model to the band
-     - 60.48
+     - 172.44
+   * - register pocket east of S1
+     - 343.68
+   * - channel over the notch, under the carrier model
+     - 75.60
    * - channel A, code model to bank 0
-     - 74.00
+     - 81.56
    * - channel B, bank 1 to bank 2
-     - 74.71
+     - 82.27
    * - north strip above bank 3
-     - 74.71
+     - 82.27
    * - back-to-back gaps
      - 2.18, 2.89, 2.89
+   * - gaps beside the model SRAMs, west and east
+     - 36.48, 36.80
+   * - gaps beside the ring SRAMs, west and east
+     - 77.28, 77.65
 
 A channel between tiles must never be wider than 40 um, and it carries none of
-the top's cells. Its rows are removed and a placement blockage covers it. Each
-SRAM keeps a 2 um halo on its pin edge only. The rows keep 1 um clear above
-and below every macro, so that no rail runs onto a macro's Metal1
+the top's cells. Its rows are removed and a placement blockage covers it.
+The channels here are 10 sites wide. A tile channel carries nothing but the
+top's Metal5 straps, and each micron taken from the three of them widens the
+gaps beside the SRAMs, which carry every wire of channel A, channel B and the
+north strip. Those gaps are the only way up and down past the column, so they
+take no cells, and global routing keeps 85% of Metal2 and 90% of Metal4 in
+them, against 35% and 85% elsewhere.
+
+Each SRAM keeps a 2 um halo on its pin edge only. The rows keep 1 um clear
+above and below every macro, so that no rail runs onto a macro's Metal1
 obstruction, and 4 um clear beside it, because the SRAMs' n-wells and buried
 n-layer reach their sides and the kit asks for up to 3.2 um of p-well between
 those and a cell's n-well.
 
-The SRAM column is as high as the tiles beside it. The six SRAMs and their
-back-to-back gaps take 793.4 um of the 1,077.30 um, and the rest is shared
-equally by the two channels, the north strip and the space above the band,
-with 33 um as the least. A pin channel takes the read registers and tie cells
-of both SRAMs that face it, and its two ends carry all their pin wires.
-Channels held at 33 um overflowed at those ends. This comparison was made with
-six tiles and has not been repeated, since the column is the same with five:
+The SRAM column's height from the notch to the north edge, less the SRAMs and
+their back-to-back gaps, is shared equally by the four pin channels. A pin
+channel takes the read registers and tie cells of both SRAMs that face it.
+Channels of 33 um overflowed at their ends in the first floorplan and 74 um
+routed, so 82 um leaves room.
 
-.. list-table:: Pin channels, six tiles, same netlist and tile abstract
-   :header-rows: 1
-
-   * - channels
-     - worst slack after placement
-     - total negative slack
-     - global-route overflow
-   * - 33 um
-     - -1.694 ns
-     - -28.081 ns
-     - 1,372 tracks on 813 gcell edges
-   * - shared height, 74 um
-     - +0.043 ns
-     - 0
-     - 33 tracks on 29 gcell edges
+The band carries the per-tile sample broadcast from the inner corner, the
+control bus and the dump return path. Measured along the wires' Manhattan
+path from the inner corner to the middle of each tile's pin edge, the
+broadcast runs 222 um to N0, 398 um to S0, 885 um to N1, 1,061 um to S1 and
+1,549 um to N2. Each of these wires runs from a broadcast register to the
+tile's input register in one cycle of 7.142 ns.
 
 Pins
 ----
@@ -334,28 +320,35 @@ Pins
 
    * - interface
      - ports
+     - pins
      - edge
      - place
    * - sample bus
      - ``smp_i``, ``smp_q``, ``smp_valid``
+     - 9
      - notch, east-facing inner edge
      - 10 to 44 um below the inner corner, 4.2 um apart, beside the sample strip
    * - core clock and reset
      - ``clk_core``, ``rst_core_n``
+     - 2
      - notch, north-facing inner edge
      - 10 and 27 um west of the inner corner
    * - register port and epoch tick
      - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``epoch_tick``
+     - 82
      - east
-     - from 10 um above S2, beside the band
+     - from 10 um above the south edge to 10 um below the north row
    * - dump stream
      - ``dump_data``, ``dump_valid``, ``dump_last``, ``dump_ready``
+     - 35
      - north
      - above the ring SRAMs
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 28
      - west
-     - beside the band, 10 um clear of the notch and of W0
+     - beside the channel over the notch, 10 um clear of the notch and of the
+       carrier model
 
 The sample, core clock and core reset pins must lie within 150 um of the inner
 corner. Horizontal edges take their pins on Metal2 and vertical edges on

@@ -11,10 +11,10 @@ SRAM_FAST_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1
 
 # Floorplan settings
 TOP_UTILIZATION := 52
-TOP_GROWTH := 15
+TOP_GROWTH := 18.7
 TOP_ASPECT := 1.4
 TOP_NOTCH := 0.40 0.45
-TOP_TILE_CHANNEL := 20
+TOP_TILE_CHANNEL := 4.8
 TOP_SAMPLE_STRIP := 40
 TOP_SRAM_GAP := 2
 TOP_SRAM_HALO := 2
@@ -24,6 +24,18 @@ TOP_ROW_HALO_X := 4.0
 # than this, and global placement fills them to 70% at most
 TOP_SRAM_CHANNEL := 33
 TOP_SRAM_CHANNEL_DENSITY := 70
+
+# The column keeps some room on either side in its pocket. The band between
+# the rows carries the broadcast, the control bus and the dump return path.
+TOP_SRAM_SIDE_MIN := 10
+TOP_BAND_MIN := 120
+
+# Global routing keeps more of Metal2 in the gaps beside the SRAMs, which
+# carry the upper channels' wires and hold no cells. Tile edges that face the
+# band end on the router's gcell grid, 15 Metal2 pitches.
+TOP_SRAM_SIDE_ADJUSTMENTS := Metal2 0.15 Metal4 0.1
+TOP_SRAM_SIDE_REACH := 40
+TOP_GCELL := 7.2
 
 # Routing settings
 TOP_MAX_LAYER := Metal5
@@ -39,7 +51,9 @@ TOP_ENV = DESIGN=olt_top RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SDC_TEST_POR
 	NOTCH_WIDTH_SHARE=$(word 1,$(TOP_NOTCH)) NOTCH_HEIGHT_SHARE=$(word 2,$(TOP_NOTCH)) \
 	TILE_CHANNEL=$(TOP_TILE_CHANNEL) SAMPLE_STRIP=$(TOP_SAMPLE_STRIP) \
 	SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) SRAM_GAP=$(TOP_SRAM_GAP) SRAM_HALO=$(TOP_SRAM_HALO) ROW_HALO_X=$(TOP_ROW_HALO_X) \
-	SRAM_CHANNEL_DENSITY=$(TOP_SRAM_CHANNEL_DENSITY)
+	SRAM_CHANNEL_DENSITY=$(TOP_SRAM_CHANNEL_DENSITY) SRAM_SIDE_MIN=$(TOP_SRAM_SIDE_MIN) \
+	BAND_MIN=$(TOP_BAND_MIN) SRAM_SIDE_ADJUSTMENTS="$(TOP_SRAM_SIDE_ADJUSTMENTS)" SRAM_SIDE_REACH=$(TOP_SRAM_SIDE_REACH) \
+	GCELL_SIZE=$(TOP_GCELL)
 
 TOP_FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/top/checks.tcl $(TOP_SDC) $(TILE_LEF) $(TILE_SLOW_LIB)
 
@@ -146,12 +160,12 @@ $(TOP_DIR)/images/%.png: $(TOP_DIR)/%.def flow/common/image.tcl
 	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/image.tcl 2>&1 | tee $(TOP_DIR)/logs/image_$*.log
 
 # Floorplan check of the placed top
-# The top's share of the die is fixed by the tiles, not by its own area, so
-# its utilization is reported against the target and fails only outside a
-# band. Under 25% the netlist has lost about half its cells or the tile has
-# grown by a tenth each way, and either needs a new floorplan. Over the target
-# at placement leaves no room for the clock tree and repair.
-TOP_UTILIZATION_FLOOR := 25
+# The outline is derived from the areas, so the placed top sits a little
+# under the target, before the clock tree and repair. Under 45% the netlist
+# has lost a sixth of its cells against the outline, and the outline must be
+# derived again. Over the target at placement leaves no room for the clock
+# tree and repair.
+TOP_UTILIZATION_FLOOR := 45
 TOP_MAX_CHANNEL := 40
 TOP_CORNER_REACH := 150
 TOP_PIN_EDGES := smp_*=notch clk_core=notch rst_core_n=notch epoch_tick=east clk_reg=east rst_reg_n=east \
@@ -166,3 +180,12 @@ check-floorplan-top: $(TOP_DIR)/3_4_place.def
 		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits signoff/olt_top.limits.toml
 
 .PHONY: floorplan-top place-top route-trial-top cts-top route-top finish-top views-top picture-top check-floorplan-top
+
+# Supply source points of both sign-off configurations, from the grids of
+# the top's floorplan and the routed tile
+power-sources: $(TOP_DIR)/2_2_pdn.def $(TILE_FINAL)/olt_tile.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --level top --def $(TOP_DIR)/2_2_pdn.def --write signoff/olt_top.toml
+	$(PYTHON) scripts/power_sources.py --level tile --def $(TOP_DIR)/2_2_pdn.def --tile-def $(TILE_FINAL)/olt_tile.def \
+		--tile-height $$(sed -n 's/^ *SIZE [0-9.]* BY \([0-9.]*\) ;/\1/p' $(TILE_LEF) | head -1) --write signoff/olt_tile.toml
+
+.PHONY: power-sources

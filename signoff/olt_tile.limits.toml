@@ -27,3 +27,9 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.215]
+
+# outline at 58% utilization: 361,040 um2 of placed, scanned and repaired
+# cells at RTL freeze, over 0.58
+[[goal]]
+figure = "die_area_um2"
+max = 623000

@@ -69,7 +69,9 @@ reason = "stored inverted behind a clear pin, because the kit has no flop with a
 # Power from the top's workload, through the first tile of the testbench.
 # The top feeds the Metal4 stripes from Metal5 straps 37.8 um apart for each
 # net, so each net takes its current at the crossings of its stripes and
-# straps, in the tile's own coordinates.
+# straps, in the tile's own coordinates. The lists are written by
+# scripts/power_sources.py from the grids of the top and the tile (make
+# power-sources).
 [power]
 workload = "test=workload"
 sources.VDD = [
@@ -123,72 +125,63 @@ sources.VDD = [
   ["Metal4", 357.60, 897.75], ["Metal4", 408.00, 897.75], ["Metal4", 458.40, 897.75], ["Metal4", 508.80, 897.75], ["Metal4", 559.20, 897.75], ["Metal4", 609.60, 897.75],
   ["Metal4", 55.20, 935.55], ["Metal4", 105.60, 935.55], ["Metal4", 156.00, 935.55], ["Metal4", 206.40, 935.55], ["Metal4", 256.80, 935.55], ["Metal4", 307.20, 935.55],
   ["Metal4", 357.60, 935.55], ["Metal4", 408.00, 935.55], ["Metal4", 458.40, 935.55], ["Metal4", 508.80, 935.55], ["Metal4", 559.20, 935.55], ["Metal4", 609.60, 935.55],
-  ["Metal4", 55.20, 973.35], ["Metal4", 105.60, 973.35], ["Metal4", 156.00, 973.35], ["Metal4", 206.40, 973.35], ["Metal4", 256.80, 973.35], ["Metal4", 307.20, 973.35],
-  ["Metal4", 357.60, 973.35], ["Metal4", 408.00, 973.35], ["Metal4", 458.40, 973.35], ["Metal4", 508.80, 973.35], ["Metal4", 559.20, 973.35], ["Metal4", 609.60, 973.35],
-  ["Metal4", 55.20, 1011.15], ["Metal4", 105.60, 1011.15], ["Metal4", 156.00, 1011.15], ["Metal4", 206.40, 1011.15], ["Metal4", 256.80, 1011.15], ["Metal4", 307.20, 1011.15],
-  ["Metal4", 357.60, 1011.15], ["Metal4", 408.00, 1011.15], ["Metal4", 458.40, 1011.15], ["Metal4", 508.80, 1011.15], ["Metal4", 559.20, 1011.15], ["Metal4", 609.60, 1011.15],
-  ["Metal4", 55.20, 1048.95], ["Metal4", 105.60, 1048.95], ["Metal4", 156.00, 1048.95], ["Metal4", 206.40, 1048.95], ["Metal4", 256.80, 1048.95], ["Metal4", 307.20, 1048.95],
-  ["Metal4", 357.60, 1048.95], ["Metal4", 408.00, 1048.95], ["Metal4", 458.40, 1048.95], ["Metal4", 508.80, 1048.95], ["Metal4", 559.20, 1048.95], ["Metal4", 609.60, 1048.95],
 ]
 sources.VSS = [
   ["Metal4", 30.00, 9.45], ["Metal4", 80.40, 9.45], ["Metal4", 130.80, 9.45], ["Metal4", 181.20, 9.45], ["Metal4", 231.60, 9.45], ["Metal4", 282.00, 9.45],
   ["Metal4", 332.40, 9.45], ["Metal4", 382.80, 9.45], ["Metal4", 433.20, 9.45], ["Metal4", 483.60, 9.45], ["Metal4", 534.00, 9.45], ["Metal4", 584.40, 9.45],
-  ["Metal4", 30.00, 47.25], ["Metal4", 80.40, 47.25], ["Metal4", 130.80, 47.25], ["Metal4", 181.20, 47.25], ["Metal4", 231.60, 47.25], ["Metal4", 282.00, 47.25],
-  ["Metal4", 332.40, 47.25], ["Metal4", 382.80, 47.25], ["Metal4", 433.20, 47.25], ["Metal4", 483.60, 47.25], ["Metal4", 534.00, 47.25], ["Metal4", 584.40, 47.25],
-  ["Metal4", 30.00, 85.05], ["Metal4", 80.40, 85.05], ["Metal4", 130.80, 85.05], ["Metal4", 181.20, 85.05], ["Metal4", 231.60, 85.05], ["Metal4", 282.00, 85.05],
-  ["Metal4", 332.40, 85.05], ["Metal4", 382.80, 85.05], ["Metal4", 433.20, 85.05], ["Metal4", 483.60, 85.05], ["Metal4", 534.00, 85.05], ["Metal4", 584.40, 85.05],
-  ["Metal4", 30.00, 122.85], ["Metal4", 80.40, 122.85], ["Metal4", 130.80, 122.85], ["Metal4", 181.20, 122.85], ["Metal4", 231.60, 122.85], ["Metal4", 282.00, 122.85],
-  ["Metal4", 332.40, 122.85], ["Metal4", 382.80, 122.85], ["Metal4", 433.20, 122.85], ["Metal4", 483.60, 122.85], ["Metal4", 534.00, 122.85], ["Metal4", 584.40, 122.85],
-  ["Metal4", 30.00, 160.65], ["Metal4", 80.40, 160.65], ["Metal4", 130.80, 160.65], ["Metal4", 181.20, 160.65], ["Metal4", 231.60, 160.65], ["Metal4", 282.00, 160.65],
-  ["Metal4", 332.40, 160.65], ["Metal4", 382.80, 160.65], ["Metal4", 433.20, 160.65], ["Metal4", 483.60, 160.65], ["Metal4", 534.00, 160.65], ["Metal4", 584.40, 160.65],
-  ["Metal4", 30.00, 198.45], ["Metal4", 80.40, 198.45], ["Metal4", 130.80, 198.45], ["Metal4", 181.20, 198.45], ["Metal4", 231.60, 198.45], ["Metal4", 282.00, 198.45],
-  ["Metal4", 332.40, 198.45], ["Metal4", 382.80, 198.45], ["Metal4", 433.20, 198.45], ["Metal4", 483.60, 198.45], ["Metal4", 534.00, 198.45], ["Metal4", 584.40, 198.45],
+  ["Metal4", 634.80, 9.45], ["Metal4", 30.00, 47.25], ["Metal4", 80.40, 47.25], ["Metal4", 130.80, 47.25], ["Metal4", 181.20, 47.25], ["Metal4", 231.60, 47.25],
+  ["Metal4", 282.00, 47.25], ["Metal4", 332.40, 47.25], ["Metal4", 382.80, 47.25], ["Metal4", 433.20, 47.25], ["Metal4", 483.60, 47.25], ["Metal4", 534.00, 47.25],
+  ["Metal4", 584.40, 47.25], ["Metal4", 634.80, 47.25], ["Metal4", 30.00, 85.05], ["Metal4", 80.40, 85.05], ["Metal4", 130.80, 85.05], ["Metal4", 181.20, 85.05],
+  ["Metal4", 231.60, 85.05], ["Metal4", 282.00, 85.05], ["Metal4", 332.40, 85.05], ["Metal4", 382.80, 85.05], ["Metal4", 433.20, 85.05], ["Metal4", 483.60, 85.05],
+  ["Metal4", 534.00, 85.05], ["Metal4", 584.40, 85.05], ["Metal4", 634.80, 85.05], ["Metal4", 30.00, 122.85], ["Metal4", 80.40, 122.85], ["Metal4", 130.80, 122.85],
+  ["Metal4", 181.20, 122.85], ["Metal4", 231.60, 122.85], ["Metal4", 282.00, 122.85], ["Metal4", 332.40, 122.85], ["Metal4", 382.80, 122.85], ["Metal4", 433.20, 122.85],
+  ["Metal4", 483.60, 122.85], ["Metal4", 534.00, 122.85], ["Metal4", 584.40, 122.85], ["Metal4", 634.80, 122.85], ["Metal4", 30.00, 160.65], ["Metal4", 80.40, 160.65],
+  ["Metal4", 130.80, 160.65], ["Metal4", 181.20, 160.65], ["Metal4", 231.60, 160.65], ["Metal4", 282.00, 160.65], ["Metal4", 332.40, 160.65], ["Metal4", 382.80, 160.65],
+  ["Metal4", 433.20, 160.65], ["Metal4", 483.60, 160.65], ["Metal4", 534.00, 160.65], ["Metal4", 584.40, 160.65], ["Metal4", 634.80, 160.65], ["Metal4", 30.00, 198.45],
+  ["Metal4", 80.40, 198.45], ["Metal4", 130.80, 198.45], ["Metal4", 181.20, 198.45], ["Metal4", 231.60, 198.45], ["Metal4", 282.00, 198.45], ["Metal4", 332.40, 198.45],
+  ["Metal4", 382.80, 198.45], ["Metal4", 433.20, 198.45], ["Metal4", 483.60, 198.45], ["Metal4", 534.00, 198.45], ["Metal4", 584.40, 198.45], ["Metal4", 634.80, 198.45],
   ["Metal4", 30.00, 236.25], ["Metal4", 80.40, 236.25], ["Metal4", 130.80, 236.25], ["Metal4", 181.20, 236.25], ["Metal4", 231.60, 236.25], ["Metal4", 282.00, 236.25],
   ["Metal4", 332.40, 236.25], ["Metal4", 382.80, 236.25], ["Metal4", 433.20, 236.25], ["Metal4", 483.60, 236.25], ["Metal4", 534.00, 236.25], ["Metal4", 584.40, 236.25],
-  ["Metal4", 30.00, 274.05], ["Metal4", 80.40, 274.05], ["Metal4", 130.80, 274.05], ["Metal4", 181.20, 274.05], ["Metal4", 231.60, 274.05], ["Metal4", 282.00, 274.05],
-  ["Metal4", 332.40, 274.05], ["Metal4", 382.80, 274.05], ["Metal4", 433.20, 274.05], ["Metal4", 483.60, 274.05], ["Metal4", 534.00, 274.05], ["Metal4", 584.40, 274.05],
-  ["Metal4", 30.00, 311.85], ["Metal4", 80.40, 311.85], ["Metal4", 130.80, 311.85], ["Metal4", 181.20, 311.85], ["Metal4", 231.60, 311.85], ["Metal4", 282.00, 311.85],
-  ["Metal4", 332.40, 311.85], ["Metal4", 382.80, 311.85], ["Metal4", 433.20, 311.85], ["Metal4", 483.60, 311.85], ["Metal4", 534.00, 311.85], ["Metal4", 584.40, 311.85],
-  ["Metal4", 30.00, 349.65], ["Metal4", 80.40, 349.65], ["Metal4", 130.80, 349.65], ["Metal4", 181.20, 349.65], ["Metal4", 231.60, 349.65], ["Metal4", 282.00, 349.65],
-  ["Metal4", 332.40, 349.65], ["Metal4", 382.80, 349.65], ["Metal4", 433.20, 349.65], ["Metal4", 483.60, 349.65], ["Metal4", 534.00, 349.65], ["Metal4", 584.40, 349.65],
-  ["Metal4", 30.00, 387.45], ["Metal4", 80.40, 387.45], ["Metal4", 130.80, 387.45], ["Metal4", 181.20, 387.45], ["Metal4", 231.60, 387.45], ["Metal4", 282.00, 387.45],
-  ["Metal4", 332.40, 387.45], ["Metal4", 382.80, 387.45], ["Metal4", 433.20, 387.45], ["Metal4", 483.60, 387.45], ["Metal4", 534.00, 387.45], ["Metal4", 584.40, 387.45],
-  ["Metal4", 30.00, 425.25], ["Metal4", 80.40, 425.25], ["Metal4", 130.80, 425.25], ["Metal4", 181.20, 425.25], ["Metal4", 231.60, 425.25], ["Metal4", 282.00, 425.25],
-  ["Metal4", 332.40, 425.25], ["Metal4", 382.80, 425.25], ["Metal4", 433.20, 425.25], ["Metal4", 483.60, 425.25], ["Metal4", 534.00, 425.25], ["Metal4", 584.40, 425.25],
+  ["Metal4", 634.80, 236.25], ["Metal4", 30.00, 274.05], ["Metal4", 80.40, 274.05], ["Metal4", 130.80, 274.05], ["Metal4", 181.20, 274.05], ["Metal4", 231.60, 274.05],
+  ["Metal4", 282.00, 274.05], ["Metal4", 332.40, 274.05], ["Metal4", 382.80, 274.05], ["Metal4", 433.20, 274.05], ["Metal4", 483.60, 274.05], ["Metal4", 534.00, 274.05],
+  ["Metal4", 584.40, 274.05], ["Metal4", 634.80, 274.05], ["Metal4", 30.00, 311.85], ["Metal4", 80.40, 311.85], ["Metal4", 130.80, 311.85], ["Metal4", 181.20, 311.85],
+  ["Metal4", 231.60, 311.85], ["Metal4", 282.00, 311.85], ["Metal4", 332.40, 311.85], ["Metal4", 382.80, 311.85], ["Metal4", 433.20, 311.85], ["Metal4", 483.60, 311.85],
+  ["Metal4", 534.00, 311.85], ["Metal4", 584.40, 311.85], ["Metal4", 634.80, 311.85], ["Metal4", 30.00, 349.65], ["Metal4", 80.40, 349.65], ["Metal4", 130.80, 349.65],
+  ["Metal4", 181.20, 349.65], ["Metal4", 231.60, 349.65], ["Metal4", 282.00, 349.65], ["Metal4", 332.40, 349.65], ["Metal4", 382.80, 349.65], ["Metal4", 433.20, 349.65],
+  ["Metal4", 483.60, 349.65], ["Metal4", 534.00, 349.65], ["Metal4", 584.40, 349.65], ["Metal4", 634.80, 349.65], ["Metal4", 30.00, 387.45], ["Metal4", 80.40, 387.45],
+  ["Metal4", 130.80, 387.45], ["Metal4", 181.20, 387.45], ["Metal4", 231.60, 387.45], ["Metal4", 282.00, 387.45], ["Metal4", 332.40, 387.45], ["Metal4", 382.80, 387.45],
+  ["Metal4", 433.20, 387.45], ["Metal4", 483.60, 387.45], ["Metal4", 534.00, 387.45], ["Metal4", 584.40, 387.45], ["Metal4", 634.80, 387.45], ["Metal4", 30.00, 425.25],
+  ["Metal4", 80.40, 425.25], ["Metal4", 130.80, 425.25], ["Metal4", 181.20, 425.25], ["Metal4", 231.60, 425.25], ["Metal4", 282.00, 425.25], ["Metal4", 332.40, 425.25],
+  ["Metal4", 382.80, 425.25], ["Metal4", 433.20, 425.25], ["Metal4", 483.60, 425.25], ["Metal4", 534.00, 425.25], ["Metal4", 584.40, 425.25], ["Metal4", 634.80, 425.25],
   ["Metal4", 30.00, 463.05], ["Metal4", 80.40, 463.05], ["Metal4", 130.80, 463.05], ["Metal4", 181.20, 463.05], ["Metal4", 231.60, 463.05], ["Metal4", 282.00, 463.05],
   ["Metal4", 332.40, 463.05], ["Metal4", 382.80, 463.05], ["Metal4", 433.20, 463.05], ["Metal4", 483.60, 463.05], ["Metal4", 534.00, 463.05], ["Metal4", 584.40, 463.05],
-  ["Metal4", 30.00, 500.85], ["Metal4", 80.40, 500.85], ["Metal4", 130.80, 500.85], ["Metal4", 181.20, 500.85], ["Metal4", 231.60, 500.85], ["Metal4", 282.00, 500.85],
-  ["Metal4", 332.40, 500.85], ["Metal4", 382.80, 500.85], ["Metal4", 433.20, 500.85], ["Metal4", 483.60, 500.85], ["Metal4", 534.00, 500.85], ["Metal4", 584.40, 500.85],
-  ["Metal4", 30.00, 538.65], ["Metal4", 80.40, 538.65], ["Metal4", 130.80, 538.65], ["Metal4", 181.20, 538.65], ["Metal4", 231.60, 538.65], ["Metal4", 282.00, 538.65],
-  ["Metal4", 332.40, 538.65], ["Metal4", 382.80, 538.65], ["Metal4", 433.20, 538.65], ["Metal4", 483.60, 538.65], ["Metal4", 534.00, 538.65], ["Metal4", 584.40, 538.65],
-  ["Metal4", 30.00, 576.45], ["Metal4", 80.40, 576.45], ["Metal4", 130.80, 576.45], ["Metal4", 181.20, 576.45], ["Metal4", 231.60, 576.45], ["Metal4", 282.00, 576.45],
-  ["Metal4", 332.40, 576.45], ["Metal4", 382.80, 576.45], ["Metal4", 433.20, 576.45], ["Metal4", 483.60, 576.45], ["Metal4", 534.00, 576.45], ["Metal4", 584.40, 576.45],
-  ["Metal4", 30.00, 614.25], ["Metal4", 80.40, 614.25], ["Metal4", 130.80, 614.25], ["Metal4", 181.20, 614.25], ["Metal4", 231.60, 614.25], ["Metal4", 282.00, 614.25],
-  ["Metal4", 332.40, 614.25], ["Metal4", 382.80, 614.25], ["Metal4", 433.20, 614.25], ["Metal4", 483.60, 614.25], ["Metal4", 534.00, 614.25], ["Metal4", 584.40, 614.25],
-  ["Metal4", 30.00, 652.05], ["Metal4", 80.40, 652.05], ["Metal4", 130.80, 652.05], ["Metal4", 181.20, 652.05], ["Metal4", 231.60, 652.05], ["Metal4", 282.00, 652.05],
-  ["Metal4", 332.40, 652.05], ["Metal4", 382.80, 652.05], ["Metal4", 433.20, 652.05], ["Metal4", 483.60, 652.05], ["Metal4", 534.00, 652.05], ["Metal4", 584.40, 652.05],
+  ["Metal4", 634.80, 463.05], ["Metal4", 30.00, 500.85], ["Metal4", 80.40, 500.85], ["Metal4", 130.80, 500.85], ["Metal4", 181.20, 500.85], ["Metal4", 231.60, 500.85],
+  ["Metal4", 282.00, 500.85], ["Metal4", 332.40, 500.85], ["Metal4", 382.80, 500.85], ["Metal4", 433.20, 500.85], ["Metal4", 483.60, 500.85], ["Metal4", 534.00, 500.85],
+  ["Metal4", 584.40, 500.85], ["Metal4", 634.80, 500.85], ["Metal4", 30.00, 538.65], ["Metal4", 80.40, 538.65], ["Metal4", 130.80, 538.65], ["Metal4", 181.20, 538.65],
+  ["Metal4", 231.60, 538.65], ["Metal4", 282.00, 538.65], ["Metal4", 332.40, 538.65], ["Metal4", 382.80, 538.65], ["Metal4", 433.20, 538.65], ["Metal4", 483.60, 538.65],
+  ["Metal4", 534.00, 538.65], ["Metal4", 584.40, 538.65], ["Metal4", 634.80, 538.65], ["Metal4", 30.00, 576.45], ["Metal4", 80.40, 576.45], ["Metal4", 130.80, 576.45],
+  ["Metal4", 181.20, 576.45], ["Metal4", 231.60, 576.45], ["Metal4", 282.00, 576.45], ["Metal4", 332.40, 576.45], ["Metal4", 382.80, 576.45], ["Metal4", 433.20, 576.45],
+  ["Metal4", 483.60, 576.45], ["Metal4", 534.00, 576.45], ["Metal4", 584.40, 576.45], ["Metal4", 634.80, 576.45], ["Metal4", 30.00, 614.25], ["Metal4", 80.40, 614.25],
+  ["Metal4", 130.80, 614.25], ["Metal4", 181.20, 614.25], ["Metal4", 231.60, 614.25], ["Metal4", 282.00, 614.25], ["Metal4", 332.40, 614.25], ["Metal4", 382.80, 614.25],
+  ["Metal4", 433.20, 614.25], ["Metal4", 483.60, 614.25], ["Metal4", 534.00, 614.25], ["Metal4", 584.40, 614.25], ["Metal4", 634.80, 614.25], ["Metal4", 30.00, 652.05],
+  ["Metal4", 80.40, 652.05], ["Metal4", 130.80, 652.05], ["Metal4", 181.20, 652.05], ["Metal4", 231.60, 652.05], ["Metal4", 282.00, 652.05], ["Metal4", 332.40, 652.05],
+  ["Metal4", 382.80, 652.05], ["Metal4", 433.20, 652.05], ["Metal4", 483.60, 652.05], ["Metal4", 534.00, 652.05], ["Metal4", 584.40, 652.05], ["Metal4", 634.80, 652.05],
   ["Metal4", 30.00, 689.85], ["Metal4", 80.40, 689.85], ["Metal4", 130.80, 689.85], ["Metal4", 181.20, 689.85], ["Metal4", 231.60, 689.85], ["Metal4", 282.00, 689.85],
   ["Metal4", 332.40, 689.85], ["Metal4", 382.80, 689.85], ["Metal4", 433.20, 689.85], ["Metal4", 483.60, 689.85], ["Metal4", 534.00, 689.85], ["Metal4", 584.40, 689.85],
-  ["Metal4", 30.00, 727.65], ["Metal4", 80.40, 727.65], ["Metal4", 130.80, 727.65], ["Metal4", 181.20, 727.65], ["Metal4", 231.60, 727.65], ["Metal4", 282.00, 727.65],
-  ["Metal4", 332.40, 727.65], ["Metal4", 382.80, 727.65], ["Metal4", 433.20, 727.65], ["Metal4", 483.60, 727.65], ["Metal4", 534.00, 727.65], ["Metal4", 584.40, 727.65],
-  ["Metal4", 30.00, 765.45], ["Metal4", 80.40, 765.45], ["Metal4", 130.80, 765.45], ["Metal4", 181.20, 765.45], ["Metal4", 231.60, 765.45], ["Metal4", 282.00, 765.45],
-  ["Metal4", 332.40, 765.45], ["Metal4", 382.80, 765.45], ["Metal4", 433.20, 765.45], ["Metal4", 483.60, 765.45], ["Metal4", 534.00, 765.45], ["Metal4", 584.40, 765.45],
-  ["Metal4", 30.00, 803.25], ["Metal4", 80.40, 803.25], ["Metal4", 130.80, 803.25], ["Metal4", 181.20, 803.25], ["Metal4", 231.60, 803.25], ["Metal4", 282.00, 803.25],
-  ["Metal4", 332.40, 803.25], ["Metal4", 382.80, 803.25], ["Metal4", 433.20, 803.25], ["Metal4", 483.60, 803.25], ["Metal4", 534.00, 803.25], ["Metal4", 584.40, 803.25],
-  ["Metal4", 30.00, 841.05], ["Metal4", 80.40, 841.05], ["Metal4", 130.80, 841.05], ["Metal4", 181.20, 841.05], ["Metal4", 231.60, 841.05], ["Metal4", 282.00, 841.05],
-  ["Metal4", 332.40, 841.05], ["Metal4", 382.80, 841.05], ["Metal4", 433.20, 841.05], ["Metal4", 483.60, 841.05], ["Metal4", 534.00, 841.05], ["Metal4", 584.40, 841.05],
-  ["Metal4", 30.00, 878.85], ["Metal4", 80.40, 878.85], ["Metal4", 130.80, 878.85], ["Metal4", 181.20, 878.85], ["Metal4", 231.60, 878.85], ["Metal4", 282.00, 878.85],
-  ["Metal4", 332.40, 878.85], ["Metal4", 382.80, 878.85], ["Metal4", 433.20, 878.85], ["Metal4", 483.60, 878.85], ["Metal4", 534.00, 878.85], ["Metal4", 584.40, 878.85],
+  ["Metal4", 634.80, 689.85], ["Metal4", 30.00, 727.65], ["Metal4", 80.40, 727.65], ["Metal4", 130.80, 727.65], ["Metal4", 181.20, 727.65], ["Metal4", 231.60, 727.65],
+  ["Metal4", 282.00, 727.65], ["Metal4", 332.40, 727.65], ["Metal4", 382.80, 727.65], ["Metal4", 433.20, 727.65], ["Metal4", 483.60, 727.65], ["Metal4", 534.00, 727.65],
+  ["Metal4", 584.40, 727.65], ["Metal4", 634.80, 727.65], ["Metal4", 30.00, 765.45], ["Metal4", 80.40, 765.45], ["Metal4", 130.80, 765.45], ["Metal4", 181.20, 765.45],
+  ["Metal4", 231.60, 765.45], ["Metal4", 282.00, 765.45], ["Metal4", 332.40, 765.45], ["Metal4", 382.80, 765.45], ["Metal4", 433.20, 765.45], ["Metal4", 483.60, 765.45],
+  ["Metal4", 534.00, 765.45], ["Metal4", 584.40, 765.45], ["Metal4", 634.80, 765.45], ["Metal4", 30.00, 803.25], ["Metal4", 80.40, 803.25], ["Metal4", 130.80, 803.25],
+  ["Metal4", 181.20, 803.25], ["Metal4", 231.60, 803.25], ["Metal4", 282.00, 803.25], ["Metal4", 332.40, 803.25], ["Metal4", 382.80, 803.25], ["Metal4", 433.20, 803.25],
+  ["Metal4", 483.60, 803.25], ["Metal4", 534.00, 803.25], ["Metal4", 584.40, 803.25], ["Metal4", 634.80, 803.25], ["Metal4", 30.00, 841.05], ["Metal4", 80.40, 841.05],
+  ["Metal4", 130.80, 841.05], ["Metal4", 181.20, 841.05], ["Metal4", 231.60, 841.05], ["Metal4", 282.00, 841.05], ["Metal4", 332.40, 841.05], ["Metal4", 382.80, 841.05],
+  ["Metal4", 433.20, 841.05], ["Metal4", 483.60, 841.05], ["Metal4", 534.00, 841.05], ["Metal4", 584.40, 841.05], ["Metal4", 634.80, 841.05], ["Metal4", 30.00, 878.85],
+  ["Metal4", 80.40, 878.85], ["Metal4", 130.80, 878.85], ["Metal4", 181.20, 878.85], ["Metal4", 231.60, 878.85], ["Metal4", 282.00, 878.85], ["Metal4", 332.40, 878.85],
+  ["Metal4", 382.80, 878.85], ["Metal4", 433.20, 878.85], ["Metal4", 483.60, 878.85], ["Metal4", 534.00, 878.85], ["Metal4", 584.40, 878.85], ["Metal4", 634.80, 878.85],
   ["Metal4", 30.00, 916.65], ["Metal4", 80.40, 916.65], ["Metal4", 130.80, 916.65], ["Metal4", 181.20, 916.65], ["Metal4", 231.60, 916.65], ["Metal4", 282.00, 916.65],
   ["Metal4", 332.40, 916.65], ["Metal4", 382.80, 916.65], ["Metal4", 433.20, 916.65], ["Metal4", 483.60, 916.65], ["Metal4", 534.00, 916.65], ["Metal4", 584.40, 916.65],
-  ["Metal4", 30.00, 954.45], ["Metal4", 80.40, 954.45], ["Metal4", 130.80, 954.45], ["Metal4", 181.20, 954.45], ["Metal4", 231.60, 954.45], ["Metal4", 282.00, 954.45],
-  ["Metal4", 332.40, 954.45], ["Metal4", 382.80, 954.45], ["Metal4", 433.20, 954.45], ["Metal4", 483.60, 954.45], ["Metal4", 534.00, 954.45], ["Metal4", 584.40, 954.45],
-  ["Metal4", 30.00, 992.25], ["Metal4", 80.40, 992.25], ["Metal4", 130.80, 992.25], ["Metal4", 181.20, 992.25], ["Metal4", 231.60, 992.25], ["Metal4", 282.00, 992.25],
-  ["Metal4", 332.40, 992.25], ["Metal4", 382.80, 992.25], ["Metal4", 433.20, 992.25], ["Metal4", 483.60, 992.25], ["Metal4", 534.00, 992.25], ["Metal4", 584.40, 992.25],
-  ["Metal4", 30.00, 1030.05], ["Metal4", 80.40, 1030.05], ["Metal4", 130.80, 1030.05], ["Metal4", 181.20, 1030.05], ["Metal4", 231.60, 1030.05], ["Metal4", 282.00, 1030.05],
-  ["Metal4", 332.40, 1030.05], ["Metal4", 382.80, 1030.05], ["Metal4", 433.20, 1030.05], ["Metal4", 483.60, 1030.05], ["Metal4", 534.00, 1030.05], ["Metal4", 584.40, 1030.05],
-  ["Metal4", 30.00, 1067.85], ["Metal4", 80.40, 1067.85], ["Metal4", 130.80, 1067.85], ["Metal4", 181.20, 1067.85], ["Metal4", 231.60, 1067.85], ["Metal4", 282.00, 1067.85],
-  ["Metal4", 332.40, 1067.85], ["Metal4", 382.80, 1067.85], ["Metal4", 433.20, 1067.85], ["Metal4", 483.60, 1067.85], ["Metal4", 534.00, 1067.85], ["Metal4", 584.40, 1067.85],
+  ["Metal4", 634.80, 916.65],
 ]
 
 # Memories of the top, which the testbench simulates around the tile

@@ -88,3 +88,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_epoch_cycles"
 max = 1400
+
+# outline at RTL freeze: five tiles at 58% (622,483 um2 each), and the top's
+# 278,353 um2 of cells with 571,428 um2 of SRAMs at 52% of what the tiles
+# leave; the L is 82% of its 1.4:1 bounding box, which this figure measures
+[[goal]]
+figure = "die_area_um2"
+max = 5790000

@@ -85,35 +85,33 @@ reason = "the chains are stitched by the layout flow after a first global placem
 # Power from the workload of the testbench. The chip feeds the top's
 # TopMetal2 stripes at both ends, from its supply ring along the east edge
 # and along the west edge or the notch, so each net takes its current 3 um
-# inside the ends of its stripes.
+# inside the ends of its stripes. The lists are written by
+# scripts/power_sources.py from the top's grid (make power-sources).
 [power]
 workload = "test=workload"
 # each tile's own power in the same workload, from the tile's sign-off figures
 macro_mw.olt_tile = 6.84
 sources.VDD = [
-  ["TopMetal2", 1296.20, 60.48], ["TopMetal2", 3220.20, 60.48], ["TopMetal2", 1296.20, 136.08], ["TopMetal2", 3220.20, 136.08], ["TopMetal2", 1296.20, 211.68], ["TopMetal2", 3220.20, 211.68],
-  ["TopMetal2", 1296.20, 287.28], ["TopMetal2", 3220.20, 287.28], ["TopMetal2", 1296.20, 362.88], ["TopMetal2", 3220.20, 362.88], ["TopMetal2", 1296.20, 438.48], ["TopMetal2", 3220.20, 438.48],
-  ["TopMetal2", 1296.20, 514.08], ["TopMetal2", 3220.20, 514.08], ["TopMetal2", 1296.20, 589.68], ["TopMetal2", 3220.20, 589.68], ["TopMetal2", 1296.20, 665.28], ["TopMetal2", 3220.20, 665.28],
-  ["TopMetal2", 1296.20, 740.88], ["TopMetal2", 3220.20, 740.88], ["TopMetal2", 1296.20, 816.48], ["TopMetal2", 3220.20, 816.48], ["TopMetal2", 1296.20, 892.08], ["TopMetal2", 3220.20, 892.08],
-  ["TopMetal2", 1296.20, 967.68], ["TopMetal2", 3220.20, 967.68], ["TopMetal2", 1296.20, 1043.28], ["TopMetal2", 3220.20, 1043.28], ["TopMetal2", 7.80, 1118.88], ["TopMetal2", 3220.20, 1118.88],
-  ["TopMetal2", 7.80, 1194.48], ["TopMetal2", 3220.20, 1194.48], ["TopMetal2", 7.80, 1270.08], ["TopMetal2", 3220.20, 1270.08], ["TopMetal2", 7.80, 1345.68], ["TopMetal2", 3220.20, 1345.68],
-  ["TopMetal2", 7.80, 1421.28], ["TopMetal2", 3220.20, 1421.28], ["TopMetal2", 7.80, 1496.88], ["TopMetal2", 3220.20, 1496.88], ["TopMetal2", 7.80, 1572.48], ["TopMetal2", 3220.20, 1572.48],
-  ["TopMetal2", 7.80, 1648.08], ["TopMetal2", 3220.20, 1648.08], ["TopMetal2", 7.80, 1723.68], ["TopMetal2", 3220.20, 1723.68], ["TopMetal2", 7.80, 1799.28], ["TopMetal2", 3220.20, 1799.28],
-  ["TopMetal2", 7.80, 1874.88], ["TopMetal2", 3220.20, 1874.88], ["TopMetal2", 7.80, 1950.48], ["TopMetal2", 3220.20, 1950.48], ["TopMetal2", 7.80, 2026.08], ["TopMetal2", 3220.20, 2026.08],
-  ["TopMetal2", 7.80, 2101.68], ["TopMetal2", 3220.20, 2101.68], ["TopMetal2", 7.80, 2177.28], ["TopMetal2", 3220.20, 2177.28], ["TopMetal2", 7.80, 2252.88], ["TopMetal2", 3220.20, 2252.88],
+  ["TopMetal2", 1142.12, 60.48], ["TopMetal2", 2835.24, 60.48], ["TopMetal2", 1142.12, 136.08], ["TopMetal2", 2835.24, 136.08], ["TopMetal2", 1142.12, 211.68], ["TopMetal2", 2835.24, 211.68],
+  ["TopMetal2", 1142.12, 287.28], ["TopMetal2", 2835.24, 287.28], ["TopMetal2", 1142.12, 362.88], ["TopMetal2", 2835.24, 362.88], ["TopMetal2", 1142.12, 438.48], ["TopMetal2", 2835.24, 438.48],
+  ["TopMetal2", 1142.12, 514.08], ["TopMetal2", 2835.24, 514.08], ["TopMetal2", 1142.12, 589.68], ["TopMetal2", 2835.24, 589.68], ["TopMetal2", 1142.12, 665.28], ["TopMetal2", 2835.24, 665.28],
+  ["TopMetal2", 1142.12, 740.88], ["TopMetal2", 2835.24, 740.88], ["TopMetal2", 1142.12, 816.48], ["TopMetal2", 2835.24, 816.48], ["TopMetal2", 1142.12, 892.08], ["TopMetal2", 2835.24, 892.08],
+  ["TopMetal2", 7.80, 967.68], ["TopMetal2", 2835.24, 967.68], ["TopMetal2", 7.80, 1043.28], ["TopMetal2", 2835.24, 1043.28], ["TopMetal2", 7.80, 1118.88], ["TopMetal2", 2835.24, 1118.88],
+  ["TopMetal2", 7.80, 1194.48], ["TopMetal2", 2835.24, 1194.48], ["TopMetal2", 7.80, 1270.08], ["TopMetal2", 2835.24, 1270.08], ["TopMetal2", 7.80, 1345.68], ["TopMetal2", 2835.24, 1345.68],
+  ["TopMetal2", 7.80, 1421.28], ["TopMetal2", 2835.24, 1421.28], ["TopMetal2", 7.80, 1496.88], ["TopMetal2", 2835.24, 1496.88], ["TopMetal2", 7.80, 1572.48], ["TopMetal2", 2835.24, 1572.48],
+  ["TopMetal2", 7.80, 1648.08], ["TopMetal2", 2835.24, 1648.08], ["TopMetal2", 7.80, 1723.68], ["TopMetal2", 2835.24, 1723.68], ["TopMetal2", 7.80, 1799.28], ["TopMetal2", 2835.24, 1799.28],
+  ["TopMetal2", 7.80, 1874.88], ["TopMetal2", 2835.24, 1874.88], ["TopMetal2", 7.80, 1950.48], ["TopMetal2", 2835.24, 1950.48], ["TopMetal2", 7.80, 2026.08], ["TopMetal2", 2835.24, 2026.08],
 ]
 sources.VSS = [
-  ["TopMetal2", 1296.20, 22.68], ["TopMetal2", 3220.20, 22.68], ["TopMetal2", 1296.20, 98.28], ["TopMetal2", 3220.20, 98.28], ["TopMetal2", 1296.20, 173.88], ["TopMetal2", 3220.20, 173.88],
-  ["TopMetal2", 1296.20, 249.48], ["TopMetal2", 3220.20, 249.48], ["TopMetal2", 1296.20, 325.08], ["TopMetal2", 3220.20, 325.08], ["TopMetal2", 1296.20, 400.68], ["TopMetal2", 3220.20, 400.68],
-  ["TopMetal2", 1296.20, 476.28], ["TopMetal2", 3220.20, 476.28], ["TopMetal2", 1296.20, 551.88], ["TopMetal2", 3220.20, 551.88], ["TopMetal2", 1296.20, 627.48], ["TopMetal2", 3220.20, 627.48],
-  ["TopMetal2", 1296.20, 703.08], ["TopMetal2", 3220.20, 703.08], ["TopMetal2", 1296.20, 778.68], ["TopMetal2", 3220.20, 778.68], ["TopMetal2", 1296.20, 854.28], ["TopMetal2", 3220.20, 854.28],
-  ["TopMetal2", 1296.20, 929.88], ["TopMetal2", 3220.20, 929.88], ["TopMetal2", 1296.20, 1005.48], ["TopMetal2", 3220.20, 1005.48], ["TopMetal2", 7.80, 1081.08], ["TopMetal2", 3220.20, 1081.08],
-  ["TopMetal2", 7.80, 1156.68], ["TopMetal2", 3220.20, 1156.68], ["TopMetal2", 7.80, 1232.28], ["TopMetal2", 3220.20, 1232.28], ["TopMetal2", 7.80, 1307.88], ["TopMetal2", 3220.20, 1307.88],
-  ["TopMetal2", 7.80, 1383.48], ["TopMetal2", 3220.20, 1383.48], ["TopMetal2", 7.80, 1459.08], ["TopMetal2", 3220.20, 1459.08], ["TopMetal2", 7.80, 1534.68], ["TopMetal2", 3220.20, 1534.68],
-  ["TopMetal2", 7.80, 1610.28], ["TopMetal2", 3220.20, 1610.28], ["TopMetal2", 7.80, 1685.88], ["TopMetal2", 3220.20, 1685.88], ["TopMetal2", 7.80, 1761.48], ["TopMetal2", 3220.20, 1761.48],
-  ["TopMetal2", 7.80, 1837.08], ["TopMetal2", 3220.20, 1837.08], ["TopMetal2", 7.80, 1912.68], ["TopMetal2", 3220.20, 1912.68], ["TopMetal2", 7.80, 1988.28], ["TopMetal2", 3220.20, 1988.28],
-  ["TopMetal2", 7.80, 2063.88], ["TopMetal2", 3220.20, 2063.88], ["TopMetal2", 7.80, 2139.48], ["TopMetal2", 3220.20, 2139.48], ["TopMetal2", 7.80, 2215.08], ["TopMetal2", 3220.20, 2215.08],
-  ["TopMetal2", 7.80, 2290.68], ["TopMetal2", 3220.20, 2290.68],
+  ["TopMetal2", 1142.12, 22.68], ["TopMetal2", 2835.24, 22.68], ["TopMetal2", 1142.12, 98.28], ["TopMetal2", 2835.24, 98.28], ["TopMetal2", 1142.12, 173.88], ["TopMetal2", 2835.24, 173.88],
+  ["TopMetal2", 1142.12, 249.48], ["TopMetal2", 2835.24, 249.48], ["TopMetal2", 1142.12, 325.08], ["TopMetal2", 2835.24, 325.08], ["TopMetal2", 1142.12, 400.68], ["TopMetal2", 2835.24, 400.68],
+  ["TopMetal2", 1142.12, 476.28], ["TopMetal2", 2835.24, 476.28], ["TopMetal2", 1142.12, 551.88], ["TopMetal2", 2835.24, 551.88], ["TopMetal2", 1142.12, 627.48], ["TopMetal2", 2835.24, 627.48],
+  ["TopMetal2", 1142.12, 703.08], ["TopMetal2", 2835.24, 703.08], ["TopMetal2", 1142.12, 778.68], ["TopMetal2", 2835.24, 778.68], ["TopMetal2", 1142.12, 854.28], ["TopMetal2", 2835.24, 854.28],
+  ["TopMetal2", 7.80, 929.88], ["TopMetal2", 2835.24, 929.88], ["TopMetal2", 7.80, 1005.48], ["TopMetal2", 2835.24, 1005.48], ["TopMetal2", 7.80, 1081.08], ["TopMetal2", 2835.24, 1081.08],
+  ["TopMetal2", 7.80, 1156.68], ["TopMetal2", 2835.24, 1156.68], ["TopMetal2", 7.80, 1232.28], ["TopMetal2", 2835.24, 1232.28], ["TopMetal2", 7.80, 1307.88], ["TopMetal2", 2835.24, 1307.88],
+  ["TopMetal2", 7.80, 1383.48], ["TopMetal2", 2835.24, 1383.48], ["TopMetal2", 7.80, 1459.08], ["TopMetal2", 2835.24, 1459.08], ["TopMetal2", 7.80, 1534.68], ["TopMetal2", 2835.24, 1534.68],
+  ["TopMetal2", 7.80, 1610.28], ["TopMetal2", 2835.24, 1610.28], ["TopMetal2", 7.80, 1685.88], ["TopMetal2", 2835.24, 1685.88], ["TopMetal2", 7.80, 1761.48], ["TopMetal2", 2835.24, 1761.48],
+  ["TopMetal2", 7.80, 1837.08], ["TopMetal2", 2835.24, 1837.08], ["TopMetal2", 7.80, 1912.68], ["TopMetal2", 2835.24, 1912.68], ["TopMetal2", 7.80, 1988.28], ["TopMetal2", 2835.24, 1988.28],
 ]
 
 # Decks at the top's size, over 10,000 cells

@@ -47,6 +47,35 @@ proc set_layers {} {
   foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
   }
+  if {[info exists ::env(SRAM_SIDE_ADJUSTMENTS)]} {
+    adjust_sram_sides
+  }
+}
+
+# Give the upright layers back beside each SRAM
+# The wires of the channels between SRAMs pass the SRAMs only in the gaps
+# beside them, where no cell needs Metal2 for its pins, so global routing
+# keeps less there than elsewhere. A gap reaches from the SRAM to the nearest
+# macro or die edge, at most SRAM_SIDE_REACH.
+proc adjust_sram_sides {} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(SRAM_SIDE_REACH)]
+  set die [$block getDieArea]
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set sides [list [list [expr {max([$die xMin], [$box xMin] - $reach)}] [$box xMin]] \
+      [list [$box xMax] [expr {min([$die xMax], [$box xMax] + $reach)}]]]
+    foreach side $sides {
+      lassign $side x_low x_high
+      foreach {layer share} $::env(SRAM_SIDE_ADJUSTMENTS) {
+        set_global_routing_region_adjustment [lmap value [list $x_low [$box yMin] $x_high [$box yMax]] { ord::dbu_to_microns $value }] \
+          -layer $layer -adjustment $share
+      }
+    }
+  }
 }
 
 # Continue from an earlier stage's database

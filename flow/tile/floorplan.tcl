@@ -14,7 +14,8 @@ read_constraints
 # The tile's cells over its own rectangle are to be at the target utilization
 # on the final layout. Scan flops, the clock tree, fanout buffers and repair
 # add about AREA_GROWTH percent to the scanned netlist, so the die is sized
-# from that. Rows keep a margin from the die edge: two rows at the south edge
+# from that, and the sizes are rounded down so that the die stays within the
+# outline goal. Rows keep a margin from the die edge: two rows at the south edge
 # for the pins, one row at the north edge and ten sites at the sides.
 source $::env(FLOW_DIR)/common/scan.tcl
 set site_width 0.48
@@ -26,8 +27,8 @@ set margin_north $row_height
 set scanned_area [scanned_cell_area]
 set die_area [expr {$scanned_area * (1.0 + $::env(AREA_GROWTH) / 100.0) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set aspect $::env(CORE_ASPECT_RATIO)
-set core_width [expr {$site_width * round((sqrt($die_area / $aspect) - 2 * $margin_side) / $site_width)}]
-set core_height [expr {$row_height * round(($aspect * sqrt($die_area / $aspect) - $margin_south - $margin_north) / $row_height)}]
+set core_width [expr {$site_width * floor((sqrt($die_area / $aspect) - 2 * $margin_side) / $site_width)}]
+set core_height [expr {$row_height * floor(($aspect * sqrt($die_area / $aspect) - $margin_south - $margin_north) / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_side}]
 set die_height [expr {$core_height + $margin_south + $margin_north}]
 puts [format "floorplan: scanned cells %.0f um2, die %.2f x %.2f um, %.1f%% of it at placement" \

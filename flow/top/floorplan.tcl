@@ -12,6 +12,7 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/common/scan.tcl
 
 # Grid of the rows
 set site_width 0.48
@@ -33,9 +34,9 @@ proc size_of {inst} {
 }
 
 # Find the tiles
-# Tile t goes to the t-th place in the order of the data flow along the band:
-# the two west tiles, the three south tiles from the inner corner eastwards,
-# then the northeast tile. With fewer tiles E0 is dropped first, then W0.
+# Tile t takes the t-th place in the order of the data flow: the north row
+# from the inner corner eastwards, then the south row the same way. With
+# fewer than six tiles S2 is dropped first, then N0.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "olt_tile"} {
@@ -50,17 +51,19 @@ set tile_count [dict size $tiles]
 if {$tile_count < 4 || $tile_count > 6} {
   error "floorplan: found $tile_count tiles, expected 4 to 6"
 }
-set places {W0 W1 S0 S1 S2 E0}
+set places [lrange {N0 N1 N2 S0 S1 S2} 0 end]
 if {$tile_count < 6} {
-  set places [lsearch -all -inline -not $places E0]
+  set places [lsearch -all -inline -not $places S2]
 }
 if {$tile_count < 5} {
-  set places [lsearch -all -inline -not $places W0]
+  set places [lsearch -all -inline -not $places N0]
 }
 set tile_at {}
 foreach index [lsort -integer [dict keys $tiles]] place $places {
   dict set tile_at $place [dict get $tiles $index]
 }
+set north_places [lsearch -all -inline $places N*]
+set south_places [lsearch -all -inline $places S*]
 lassign [size_of [dict get $tiles 0]] tile_width tile_height
 
 # Find the SRAMs
@@ -87,35 +90,59 @@ if {[dict size $srams] != 6} {
   error "floorplan: found [dict size $srams] SRAMs, expected 6"
 }
 set column [lmap key [lsort -integer [dict keys $srams]] { dict get $srams $key }]
+set sram_gap $::env(SRAM_GAP)
+set stacked [expr {3 * $sram_gap}]
+set column_width 0.0
+set sram_area 0.0
+foreach inst $column {
+  lassign [size_of $inst] sram_width sram_height
+  set stacked [expr {$stacked + $sram_height}]
+  set column_width [expr {max($column_width, $sram_width)}]
+  set sram_area [expr {$sram_area + $sram_width * $sram_height}]
+}
 
-# Derive the outline
-# The die is the L itself, a polygon with the notch cut away, so rows, pins
-# and the grid exist only where the block is. The south arm sets the width: the
-# strip for the sample pins, three tiles and two channels take 60% of it.
+# Derive the outline from the areas
+# The L holds the tiles at their own utilization and the top's cells and SRAMs
+# at TOP_UTILIZATION. The top's cells are the scanned netlist grown by
+# AREA_GROWTH for the clock tree, buffering and repair. The L is the bounding
+# box less the notch.
 set aspect $::env(TOP_ASPECT_RATIO)
 set notch_x_share $::env(NOTCH_WIDTH_SHARE)
 set notch_y_share $::env(NOTCH_HEIGHT_SHARE)
 set channel $::env(TILE_CHANNEL)
-set strip $::env(SAMPLE_STRIP)
+set strip [snap $::env(SAMPLE_STRIP) $site_width up]
 set tile_step [snap [expr {$tile_width + $channel}] $site_width up]
-set strip [snap $strip $site_width up]
-set south_arm [expr {$strip + 2 * $tile_step + $tile_width}]
-set width [snap [expr {$south_arm / (1.0 - $notch_x_share)}] $site_width up]
-while {[snap [expr {$notch_x_share * $width}] $site_width] + $south_arm > $width + 1e-6} {
+set scanned_cells [expr {[scanned_cell_area] - $tile_count * $tile_width * $tile_height - $sram_area}]
+set grown_cells [expr {$scanned_cells * (1.0 + $::env(AREA_GROWTH) / 100.0)}]
+set l_area [expr {$tile_count * $tile_width * $tile_height + ($grown_cells + $sram_area) / ($::env(TOP_UTILIZATION) / 100.0)}]
+set box_area [expr {$l_area / (1.0 - $notch_x_share * $notch_y_share)}]
+set width [snap [expr {sqrt($box_area * $aspect)}] $site_width]
+puts [format "floorplan: %d tiles of %.2f x %.2f um, top cells %.0f um2 scanned and %.0f um2 grown, SRAMs %.0f um2, L %.0f um2, box %.0f um2" \
+  $tile_count $tile_width $tile_height $scanned_cells $grown_cells $sram_area $l_area $box_area]
+
+# Widen the outline until the arrangement fits
+# The north row stands against the north edge from the east, and the SRAM
+# column stands on the notch in the pocket west of it. The south row stands in
+# the east arm against the south edge, after the sample strip. The band
+# between the rows must be at least BAND_MIN high, and the column must fit its
+# SRAMs and four channels of SRAM_CHANNEL between the notch and the north
+# edge.
+set north_row [expr {[llength $north_places] * $tile_step - $channel}]
+set south_row [expr {[llength $south_places] * $tile_step - $channel}]
+while 1 {
+  set height [snap [expr {$width / $aspect}] $row_height]
+  set notch_width [snap [expr {$notch_x_share * $width}] $site_width]
+  set notch_height [snap [expr {$notch_y_share * $height}] $row_height]
+  set pocket [expr {$width - $north_row - 2 * $::env(SRAM_SIDE_MIN)}]
+  set band [expr {$height - 2 * $tile_height}]
+  set column_space [expr {$height - $notch_height - $stacked - 4 * $::env(SRAM_CHANNEL)}]
+  if {$notch_width + $strip + $south_row <= $width && $pocket >= $column_width && $band >= $::env(BAND_MIN) \
+      && $column_space >= 0 && $notch_height <= $height - $tile_height - $::env(BAND_MIN)} {
+    break
+  }
   set width [expr {$width + $site_width}]
 }
-set height [snap [expr {$width / $aspect}] $row_height up]
-set notch_width [snap [expr {$notch_x_share * $width}] $site_width]
-set notch_height [snap [expr {$notch_y_share * $height}] $row_height]
-
-set band_east [expr {$height - 2 * $tile_height}]
-set band_west [expr {$height - $tile_height - $notch_height}]
-if {$tile_step + $tile_width > $notch_width} {
-  error "floorplan: the west tiles need [expr {$tile_step + $tile_width}] um, the notch gives $notch_width"
-}
-if {$band_east < 2 * $channel || $band_west < 2 * $channel} {
-  error "floorplan: the band is too low ($band_east um east, $band_west um west of the inner corner)"
-}
+puts [format "floorplan: outline %.2f x %.2f um, notch %.2f x %.2f um, band %.2f um" $width $height $notch_width $notch_height $band]
 
 # Keep the rows one row and ten sites inside the die, so that no rail lies
 # on the die's edge, where half of it would be outside
@@ -134,20 +161,27 @@ repair_tie_fanout [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout [get_lib_pins */sg13g2_tiehi/L_HI]
 
 # Place the tiles
-# West and northeast tiles stand against the north edge with their pins
-# facing south, the south tiles against the south edge, mirrored so that
-# their pins face north. All of them face the band. They reach out to the
-# die's edges, beyond the rows, so they are placed directly in the database.
-set tile_south [snap [expr {$height - $tile_height}] 0.005 down]
+# The north row stands against the north edge with its pins facing south,
+# the south row against the south edge, mirrored so that its pins face
+# north. Both face the band. The tiles reach out to the die's edges, beyond
+# the rows, so they are placed directly in the database. The edges that face
+# the band end on the global router's gcell grid, because a gcell row that a
+# tile covers for the most part keeps no free track and counts every wire
+# along the tile's edge as overflow.
+set gcell $::env(GCELL_SIZE)
+set tile_south [snap [expr {$height - $tile_height}] $gcell down]
+set south_row_y [expr {[snap $tile_height $gcell up] - $tile_height}]
 set tile_box {}
 foreach place [dict keys $tile_at] {
-  switch $place {
-    W0 { set x 0.0; set y $tile_south; set orient R0 }
-    W1 { set x $tile_step; set y $tile_south; set orient R0 }
-    S0 { set x [expr {$notch_width + $strip}]; set y 0.0; set orient MX }
-    S1 { set x [expr {$notch_width + $strip + $tile_step}]; set y 0.0; set orient MX }
-    S2 { set x [expr {$notch_width + $strip + 2 * $tile_step}]; set y 0.0; set orient MX }
-    E0 { set x [snap [expr {$width - $tile_width}] $site_width down]; set y $tile_south; set orient R0 }
+  set position [string index $place 1]
+  if {[string index $place 0] eq "N"} {
+    set x [snap [expr {$width - (3 - $position) * $tile_step + $channel}] $site_width down]
+    set y $tile_south
+    set orient R0
+  } else {
+    set x [expr {$notch_width + $strip + $position * $tile_step}]
+    set y $south_row_y
+    set orient MX
   }
   set inst [dict get $tile_at $place]
   $inst setOrient $orient
@@ -161,36 +195,27 @@ foreach place [dict keys $tile_at] {
 
 # Keep the channels between neighbouring tiles free of the top's cells
 set channel_widths {}
-foreach {west east} {W0 W1 S0 S1 S1 S2} {
-  if {![dict exists $tile_box $west] || ![dict exists $tile_box $east]} {
-    continue
+foreach row [list $north_places $south_places] {
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    lassign [dict get $tile_box $west] - y_low west_edge y_high
+    set east_edge [lindex [dict get $tile_box $east] 0]
+    create_blockage -region [list $west_edge $y_low $east_edge $y_high]
+    lappend channel_widths "$west-$east [format %.2f [expr {$east_edge - $west_edge}]]"
   }
-  lassign [dict get $tile_box $west] - y_low west_edge y_high
-  set east_edge [lindex [dict get $tile_box $east] 0]
-  create_blockage -region [list $west_edge $y_low $east_edge $y_high]
-  lappend channel_widths "$west-$east [format %.2f [expr {$east_edge - $west_edge}]]"
 }
 
 # Stack the SRAMs
-# The column stands between the west tiles and the northeast tile, in pairs
-# of N under FS, back to back. Each pin edge faces a logic channel: the lowest
-# SRAM faces the band, the highest a strip under the dump pins at the north
-# edge, the others the channels between the pairs. The column is as high as
-# the tiles beside it, and the height that the SRAMs and the back-to-back
-# gaps leave is shared equally by the two channels, the strip and the space
-# above the band, but never below SRAM_CHANNEL. The channels' mouths carry
-# every pin wire of the SRAMs that face them.
-set sram_gap $::env(SRAM_GAP)
+# The column stands in the pocket west of the north row, centred, in pairs of
+# N under FS, back to back. Each pin edge faces a logic channel: the lowest
+# SRAM faces a channel over the notch that opens into the band, the highest a
+# strip under the dump pins at the north edge, the others the channels
+# between the pairs. The column's height from the notch to the north edge,
+# less the SRAMs and the back-to-back gaps, is shared equally by the four
+# channels, but never below SRAM_CHANNEL.
 set sram_halo $::env(SRAM_HALO)
-set stacked [expr {3 * $sram_gap}]
-foreach inst $column {
-  set stacked [expr {$stacked + [lindex [size_of $inst] 1]}]
-}
-set sram_channel [expr {max($::env(SRAM_CHANNEL), ($tile_height - $stacked) / 4.0)}]
-set block_west [expr {[dict exists $tile_box W1] ? [lindex [dict get $tile_box W1] 2] : 0.0}]
-set block_east [expr {[dict exists $tile_box E0] ? [lindex [dict get $tile_box E0] 0] : $width}]
-set column_centre [expr {($block_west + $block_east) / 2.0}]
-
+set pocket_east [lindex [dict get $tile_box [lindex $north_places 0]] 0]
+set column_centre [expr {$pocket_east / 2.0}]
+set sram_channel [expr {max($::env(SRAM_CHANNEL), ($height - $notch_height - $stacked) / 4.0)}]
 set top_edge [expr {$height - $sram_channel}]
 set sram_box {}
 for {set index 5} {$index >= 0} {incr index -1} {
@@ -206,8 +231,8 @@ for {set index 5} {$index >= 0} {incr index -1} {
   puts [format "floorplan: SRAM %s at (%.2f, %.2f), %s" [$inst getName] $x $y [expr {$flipped ? "MX" : "R0"}]]
 }
 set column_bottom [lindex [dict get $sram_box 0] 1]
-if {$column_bottom < $tile_height + $channel} {
-  error "floorplan: the SRAM column reaches down to $column_bottom um, too close to the south tiles"
+if {$column_bottom < $notch_height + $::env(SRAM_CHANNEL)} {
+  error "floorplan: the SRAM column reaches down to $column_bottom um, too close to the notch"
 }
 
 # Check the macros' places
@@ -236,6 +261,14 @@ dict for {index box} $sram_box {
     create_blockage -region [list $x_low [expr {$y_low - $sram_halo}] $x_high $y_low]
   }
 }
+# Keep the SRAMs' sides free of cells
+# The gaps beside the column are the only way up and down past the SRAMs, so
+# they carry the pin wires of the upper channels and take no cells.
+foreach box [dict values $sram_box] {
+  lassign $box x_low y_low x_high y_high
+  create_blockage -region [list 0.0 $y_low $x_low $y_high]
+  create_blockage -region [list $x_high $y_low $pocket_east $y_high]
+}
 foreach {lower upper} {1 2 3 4} {
   lappend channel_heights [format %.2f [expr {[lindex [dict get $sram_box $upper] 1] - [lindex [dict get $sram_box $lower] 3]}]]
 }
@@ -246,7 +279,6 @@ foreach {lower upper} {0 1 2 3 4 5} {
 }
 
 # Swap the flops for scan flops
-source $::env(FLOW_DIR)/common/scan.tcl
 swap_scan_flops
 
 # Pins
@@ -285,14 +317,19 @@ foreach port $core_pins {
 }
 
 # Place the other groups on their edges
-# The register port and epoch tick take the east edge beside the band, the
-# dump stream the north edge above the ring SRAMs, and the test ports the
-# west edge beside the band.
+# The register port and epoch tick take the east edge below the north row,
+# the dump stream the north edge above the ring SRAMs, and the test ports the
+# west edge beside the channel under the SRAM column.
 set pin_margin 10.0
-set east_low [expr {$tile_height + $pin_margin}]
-set east_high [expr {($tile_count == 6 ? $tile_south : $height) - $pin_margin}]
+set east_low $pin_margin
+foreach place $south_places {
+  if {[lindex [dict get $tile_box $place] 2] > $width - 1.0} {
+    set east_low [expr {$tile_height + $pin_margin}]
+  }
+}
+set east_high [expr {$tile_south - $pin_margin}]
 set west_low [expr {$notch_height + $pin_margin}]
-set west_high [expr {($tile_count == 4 ? $height : $tile_south) - $pin_margin}]
+set west_high [expr {$column_bottom - $pin_margin}]
 lassign [dict get $sram_box 5] north_low - north_high -
 set_io_pin_constraint -pin_names $east_pins -region right:$east_low-$east_high
 set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
@@ -312,14 +349,16 @@ foreach {label value} [list \
   notch_um [format "%.2f x %.2f" $notch_width $notch_height] \
   l_area_um2 [format %.0f [expr {$width * $height - $notch_width * $notch_height}]] \
   top_area_um2 [format %.0f $top_area] \
-  band_east_um [format %.2f $band_east] \
-  band_west_um [format %.2f $band_west] \
+  box_area_um2 [format %.0f [expr {$width * $height}]] \
+  band_east_um [format %.2f [expr {$tile_south - $tile_height - $south_row_y}]] \
+  band_west_um [format %.2f [expr {$tile_south - $notch_height}]] \
   south_reach_um [format %.2f [expr {$tile_height - $notch_height}]] \
+  pocket_um [format "0.00 to %.2f" $pocket_east] \
   sample_strip_um [format %.2f [expr {[lindex [dict get $tile_box S0] 0] - $notch_width}]] \
   tile_channels_um [join $channel_widths ", "] \
   sram_channels_um [join $channel_heights ", "] \
   sram_gaps_um [join $gap_heights ", "] \
-  sram_to_band_um [format %.2f [expr {$column_bottom - $tile_south}]] \
+  sram_over_notch_um [format %.2f [expr {$column_bottom - $notch_height}]] \
   sram_column_um [format "%.2f to %.2f" $column_bottom [lindex [dict get $sram_box 5] 3]] \
   cell_area_um2 [format %.0f $cell_area] \
   sram_area_um2 [format %.0f $sram_area] \
