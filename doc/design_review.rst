@@ -166,3 +166,80 @@ Second review
        Shadow words of a disabled channel are discarded.
      - run ``enable`` (a re-enable shortly before a boundary with no new
        slot)
+
+Floorplan review
+----------------
+
+The floorplan was drawn again from the areas at RTL freeze (Hollandite-OLT
+floorplan). Before layout it was reviewed on the same terms, against the
+requirements and the new floorplan only. The reviewer recounted the routing
+cuts (band, SRAM gaps, the channel over the notch, the register pocket), the
+broadcast and dump-return wire lengths at 7.142 ns, the SRAM read path and
+the grid, and found them sound. The findings below concern the derivation,
+the other tile counts and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - At six tiles, the planned count, the south arm must hold three tiles,
+       so the width must be at least 3,376 um, and the 1.4:1 box that
+       follows puts the top at 28.7%.
+     - high
+     - None in this build, which has five tiles. The floorplan stays legal
+       at six tiles and reports the miss. A six-tile build would size its
+       tile again in the tile's flow (about 601 x 1,032 um), since the tile's
+       aspect is a setting of that flow, not of the tile's RTL.
+     - floorplan run at four and six tiles (run "Floorplan arrangements")
+   * - DR-16
+     - The floorplan check's text still gave the first floorplan's
+       utilization (30.0%) and floor (25%), which a correct count of the L
+       less the tiles could never reach.
+     - medium
+     - The check counts the L polygon less the tiles, as before. Its floor is
+       now 45%, and the document gives the present figures.
+     - ``make check-floorplan-top`` in CI
+   * - DR-17
+     - The box was rounded down (5,770,973 um2 against 5,772,721 um2
+       derived), so the top sits at 52.1% by the derivation's own figures.
+     - medium
+     - The width and height are rounded up. The box is now 5,781,720 um2,
+       under the 5,790,000 um2 goal, and the project's utilization
+       measurement judges the final layout.
+     - ``make floorplan-top``; the utilization measurement of ``make
+       signoff``
+   * - DR-18
+     - At four tiles the two rows need the five-tile height, so the outline
+       grows to the five-tile size and the top sits at 37.7%.
+     - medium
+     - None in this build. As for DR-15, a four-tile build would choose the
+       tile's aspect again (about 713 x 869 um).
+     - floorplan run at four tiles (run "Floorplan arrangements")
+   * - DR-19
+     - The tile's die is rounded down from 622,557 um2 to 619,851 um2, so the
+       routed tile sits at 58.25%, not 58%, and its aspect is 1.429, not
+       the 1.434 set.
+     - low
+     - None. The final tile is measured against 58% with a band of two
+       points, and the narrower tile leaves wider gaps beside the SRAMs.
+     - the utilization measurement of ``make signoff``
+   * - DR-20
+     - The channel over the notch, which carries the carrier model's pins,
+       the test pins and all the traffic of the west gap, was 75.60 um,
+       since stacking from the north edge left the rounding there.
+     - low
+     - The column is stacked from the notch upwards, and the north strip
+       takes the rounding. The channel over the notch is 83.16 um.
+     - ``make floorplan-top`` (report ``2_1_floorplan.txt``)
+   * - DR-21
+     - The placement section still named the first floorplan's tiles (W0,
+       W1), so its figures could not be traced to this arrangement.
+     - low
+     - The placement figures are given again from runs of this arrangement.
+     - run "Floorplan arrangements"

@@ -100,10 +100,11 @@ netlist:
    849,879 / 0.52 = 1,634,383 um2, and the L 4,733,631 um2.
 #. The notch takes 0.40 x 0.45 = 18% of the bounding box, so the box is
    4,733,631 / 0.82 = 5,772,721 um2.
-#. The width is the square root of 1.4 times the box, 2,842.9 um, rounded to
-   the site width (0.48 um), which gives 2,843.04 um. The height is the width
-   over 1.4, rounded to the row height (3.78 um), 2,029.86 um. The box is
-   5,770,973 um2, under the outline goal of 5,790,000 um2.
+#. The width is the square root of 1.4 times the box, 2,842.9 um, rounded up
+   to the site width (0.48 um), which gives 2,843.04 um. The height is the
+   width over 1.4, rounded up to the row height (3.78 um), 2,033.64 um. The box
+   is 5,781,720 um2, under the outline goal of 5,790,000 um2. Rounding up keeps
+   the top at or under 52% by the derivation's own figures.
 #. The notch is 40% of the width and 45% of the height, rounded to the grid,
    1,137.12 x 914.76 um.
 #. The script then checks that the arrangement below fits, and widens the
@@ -115,20 +116,20 @@ netlist:
 
    * - item
      - um2
-   * - bounding box, 2,843.04 x 2,029.86
-     - 5,770,973
+   * - bounding box, 2,843.04 x 2,033.64
+     - 5,781,720
    * - L, the box less the notch
-     - 4,730,781
+     - 4,741,528
    * - five tiles
      - 3,099,249
    * - the top's share
-     - 1,631,532
+     - 1,642,279
    * - the top's cells, scanned netlist and tie cells, at the floorplan
      - 244,599
    * - SRAMs
      - 571,428
    * - utilization at the floorplan, and with 18.7% growth
-     - 50.0%, 52.8%
+     - 49.7%, 52.5%
 
 The die is the L itself, a polygon, so rows, pins and the grid exist only
 inside the block and the sample pins sit on real edges of the die. The rows
@@ -153,7 +154,7 @@ the band.
   ends 343.68 um short of the east edge. That pocket under the band's east
   end holds the register port's front end, beside its pins.
 * The tiles' edges that face the band lie on the global router's gcell grid
-  (7.2 um). The north row therefore ends 1.44 um below the north edge and the
+  (7.2 um). The north row therefore ends 5.22 um below the north edge and the
   south row starts 1.98 um above the south edge.
 
 A first arrangement put the column in a pocket east of the north row, on a
@@ -203,8 +204,13 @@ Coordinates are the lower left and upper right corners in um.
 
 The floorplan takes 4 to 6 tiles. A sixth tile takes the place S2, east of
 S1, and with four tiles N0 is left out as well, which widens the SRAM pocket.
-Six tiles do not fit the south arm of the L that their areas give, so the
-outline grows until they do.
+With this tile, neither count meets 52%. Six tiles do not fit the south arm
+of the L that their areas give, so the outline grows to
+3,375.84 x 2,411.64 um and the top sits at 27.9% at the floorplan. With four
+tiles the two rows need a band, so the outline grows to 2,799.84 x 2,003.40 um
+and the top sits at 38.0%. A build at either count would size its tile again
+in the tile's flow, whose aspect is a setting (``make floorplan-tiles-4`` and
+``make floorplan-tiles-6`` run the floorplan at those counts).
 
 The SRAMs stand in one column, centred in the pocket, in back-to-back pairs
 of N under FS. An SRAM has all its pins on the bottom edge of its own outline,
@@ -222,32 +228,32 @@ the notch and the highest faces a strip under the dump pins at the north edge.
    * - carrier model
      - ``u_mdl_feeder.u_mdl_carrier.u_macro``
      - N
-     - 36.48, 990.36
+     - 36.48, 997.92
      - the channel over the notch
    * - code model
      - ``u_mdl_feeder.u_mdl_code.u_macro``
      - FS
-     - 36.48, 1,111.32
+     - 36.48, 1,118.88
      - channel A
    * - dump ring, bank 0
      - ``u_dump_ring.g_bank[0].u_ring.u_macro``
      - N
-     - 77.28, 1,311.66
+     - 77.28, 1,323.00
      - channel A
    * - dump ring, bank 1
      - ``u_dump_ring.g_bank[1].u_ring.u_macro``
      - FS
-     - 77.28, 1,451.52
+     - 77.28, 1,462.86
      - channel B
    * - dump ring, bank 2
      - ``u_dump_ring.g_bank[2].u_ring.u_macro``
      - N
-     - 77.28, 1,670.76
+     - 77.28, 1,682.10
      - channel B
    * - dump ring, bank 3
      - ``u_dump_ring.g_bank[3].u_ring.u_macro``
      - FS
-     - 77.28, 1,810.62
+     - 77.28, 1,821.96
      - north strip
 
 Channels and band
@@ -270,13 +276,13 @@ Channels and band
    * - register pocket east of S1
      - 343.68
    * - channel over the notch, under the carrier model
-     - 75.60
+     - 83.16
    * - channel A, code model to bank 0
-     - 81.56
+     - 85.34
    * - channel B, bank 1 to bank 2
      - 82.27
    * - north strip above bank 3
-     - 82.27
+     - 74.71
    * - back-to-back gaps
      - 2.18, 2.89, 2.89
    * - gaps beside the model SRAMs, west and east
@@ -300,10 +306,12 @@ n-layer reach their sides and the kit asks for up to 3.2 um of p-well between
 those and a cell's n-well.
 
 The SRAM column's height from the notch to the north edge, less the SRAMs and
-their back-to-back gaps, is shared equally by the four pin channels. A pin
-channel takes the read registers and tie cells of both SRAMs that face it.
-Channels of 33 um overflowed at their ends in the first floorplan and 74 um
-routed, so 82 um leaves room.
+their back-to-back gaps, is shared equally by the four pin channels. The
+SRAMs are stacked from the notch upwards on whole rows, so the channel over
+the notch, which carries the most wires, keeps its share, and the north strip
+takes the rounding. A pin channel takes the read registers and tie cells of
+both SRAMs that face it. Channels of 33 um overflowed at their ends in the
+first floorplan and 74 um routed, so 75 to 85 um leaves room.
 
 The band carries the per-tile sample broadcast from the inner corner, the
 control bus and the dump return path. Measured along the wires' Manhattan
@@ -389,11 +397,11 @@ supply pins of the tiles and SRAMs met the grid (``make floorplan-top``, log
 
 The static drop is 3% per rail, shared out as 1.5% inside a tile, from its
 Metal4 pins, and 1.5% in the top, from its TopMetal2 pins to every cell and
-macro pin. A trial analysis of the top's grid with six tiles, fed over all its
-TopMetal2 stripes, with 30 mW taken for each tile and 12.4 mW for the top's
-own cells and SRAMs at the default activity, gave 0.26% on VDD and 0.52% on
-VSS. It has not been repeated for five tiles, which draw less. Both powers
-are estimates, and the drop from the workload's activity is left to sign-off.
+macro pin. The TopMetal2 stripes run east to west over the whole L, every
+75.6 um for each net, and the chip feeds each of them at both ends. No cell of
+the top lies more than about 38 um from a stripe of each net, and the Metal5
+straps over the tiles and SRAMs repeat every 37.8 and 20 um. Sign-off's drop
+analysis takes the workload's power and these feed points (run 13).
 
 Placement
 ---------
@@ -425,36 +433,31 @@ gave a worst slack of -8.92 ns on paths that only the tester changes.
 Sign-off's functional and shift modes hold both ports by case analysis as
 before.
 
-.. list-table:: Top after placement, slow corner, functional mode
+.. list-table:: Top after placement, slow corner, functional mode (run 12)
    :header-rows: 1
 
    * - figure
      - value
      - target, report
    * - placed standard cells
-     - 14,618, and 11 macros
+     - 266,123 um2, and 11 macros
      - ``make check-floorplan-top``
-   * - placed cells with the five tiles (5 x 18,637 + 14,618)
-     - 107,803
-     - 103,000 planned
    * - worst slack after placement
-     - -0.301 ns
-     - -0.357 ns (5% of the period), ``build/olt_top/reports/3_4_place.rpt``
+     - +0.123 ns
+     - ``build/olt_top/reports/3_4_place.rpt``
    * - total negative slack after placement
-     - -4.825 ns
+     - 0
      - ``build/olt_top/reports/3_4_place.rpt``
    * - worst slack after a trial global route
-     - +0.242 ns, total negative slack 0
+     - +0.426 ns, total negative slack 0
      - ``build/olt_top/reports/3_5_route_trial.rpt``
    * - worst hold slack after a trial global route, before hold repair
-     - -0.643 ns
+     - -0.589 ns
      - ``build/olt_top/reports/3_5_route_trial.rpt``
    * - global-route overflow
-     - 6 tracks on 6 gcell edges
+     - none; 2,036 gcell edges exceed the adjusted capacity by 4,720 tracks,
+       and all of them have free tracks
      - ``build/olt_top/logs/3_5_route_trial.log``
-   * - worst slack from ``scan_en``
-     - +12.28 ns, to W1's ``scan_en``
-     - one shift period, ``build/olt_top/reports/3_4_place.rpt``
    * - unconstrained endpoints
      - 0
      - ``build/olt_top/reports/3_4_place_unconstrained.rpt``
@@ -462,18 +465,11 @@ before.
      - 11 of 11
      - ``build/olt_top/logs/3_place.log``
 
-The failing paths after placement all start at the core reset synchronizer.
-They reach the dump FIFO's reset pins (recovery, -0.301 ns) and the ``rst_n``
-pins of W1 and W0 (-0.269 and -0.253 ns) through a chain of up to 38 buffers
-that slew repair strung along the reset net, which no timing repair has
-shortened yet, and the tile's view asks for ``rst_n`` at least 2.37 ns ahead
-of the clock. The same placement rerun with both test ports held low
-(``SDC_TEST_PORTS=held``) gave -1.076 ns on W1's ``rst_n``, so the failures
-follow from how the reset net is buffered, not from the test ports. The trial global route's estimate meets setup. Its hold misses are on
-the carrier model's data inputs, which need 0.96 ns of hold at the slow
-corner, and are left to hold repair after the clock tree. The clock tree,
-the reset tree that mends these paths, routing and sign-off are described in
-the run record "Top clock tree, routing and sign-off".
+These figures come from the tile's routed views. The trial global route
+meets setup. Its hold misses are on the SRAMs' inputs, which need up to
+0.96 ns of hold at the slow corner, and are left to hold repair after the
+clock tree. The clock tree, routing and sign-off of this floorplan are in the
+run record "Layout and sign-off of the derived floorplan".
 
 Floorplan check
 ---------------
@@ -488,7 +484,7 @@ also fails if an input cannot be read.
    * - check
      - rule
    * - utilization
-     - cells and SRAMs over the die less the tile footprints, between 25% and
+     - cells and SRAMs over the die less the tile footprints, between 45% and
        the 52% target
    * - orientation
      - every tile and SRAM N or FS
@@ -507,9 +503,10 @@ also fails if an input cannot be read.
        to TopMetal2
 
 The utilization is reported against the target and fails only outside the
-band. The top's share of the die is fixed by the tiles, not by its own area,
-so the figure moves only with the top's netlist and the tile's size. Under 25%
-the top has lost about half its cells, or the tile has grown by about a tenth
-in each direction, and the floorplan must be derived again. Over 52% at
-placement leaves no room for the clock tree and repair. The present run gives
-30.0% and passes, with the miss of the target reported.
+band from 45% to 52%. The outline is derived from the areas, so the placed top
+sits a little under 52%, before the clock tree and repair. Under 45% the
+netlist has lost a sixth of its cells against the outline, and the outline
+must be derived again. Over 52% at placement leaves no room for the clock tree
+and repair. The present run gives 51.0% and passes. The final utilization is
+judged by the project's measurement on the routed top (Hollandite-OLT
+verification).

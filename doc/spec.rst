@@ -506,11 +506,11 @@ top's placement taken as 10% over its synthesis, the totals are:
      - 125,000
      - +21%
 
-``NUM_TILES`` is therefore 5, and the tracker follows up to five satellites. The
-tile in the northeast corner of the plan's floorplan (E0) is the one left out.
-The tile is larger than the plan's first estimate (0.667 mm2 against 0.47 mm2
-at 58%), because the estimate left out the scan flops, so the outline is
-derived again from the tile's size (Hollandite-OLT floorplan).
+``NUM_TILES`` is therefore 5, and the tracker follows up to five satellites.
+The tile is larger than the plan's first estimate (0.62 mm2 against 0.47 mm2
+at 58%), because the estimate left out the scan flops, so the outline and the
+arrangement of the tiles are derived again from the areas (Hollandite-OLT
+floorplan).
 
 RTL freeze
 ----------
@@ -518,10 +518,11 @@ RTL freeze
 The RTL is frozen from commit c382ed4 on, after the first full pass took
 both levels to GDS and sign-off. From there on a change is an ECO: a script on
 the frozen database, with any RTL change as a patch in ``eco/``. The outline
-derived from that pass, with the tile at 58% of its placed, scanned and
-repaired cell area (361,040 um2), is a tile of 598 x 1,041 um and an L of
-3,124 x 2,232 um with a notch of 1,250 x 1,004 um, 5.72 mm2 in all
-(Hollandite-OLT floorplan).
+follows from that pass's areas: the tile at 58% of its placed, scanned and
+repaired cell area (361,040 um2), at most 623,000 um2, and the top's cells and
+SRAMs at 52% of what five tiles leave, in an L whose bounding box is at most
+5,790,000 um2. Both bounds stand in the sign-off limits as goals, and the
+floorplan derives its sizes from them (Hollandite-OLT floorplan).
 
 Sample pipeline
 ---------------

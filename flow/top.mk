@@ -189,3 +189,34 @@ power-sources: $(TOP_DIR)/2_2_pdn.def $(TILE_FINAL)/olt_tile.def scripts/power_s
 		--tile-height $$(sed -n 's/^ *SIZE [0-9.]* BY \([0-9.]*\) ;/\1/p' $(TILE_LEF) | head -1) --write signoff/olt_tile.toml
 
 .PHONY: power-sources
+
+# Floorplan of the top at another tile count, from a copy of the top's RTL
+# with NUM_TILES changed, to show that the floorplan stays legal at 4 to 6
+# tiles
+COUNT_DIR = $(BUILD)/olt_top_$*tiles
+
+floorplan-tiles-%: $(TILE_LEF) $(TILE_SLOW_LIB)
+	@mkdir -p $(COUNT_DIR)/rtl $(COUNT_DIR)/synth $(COUNT_DIR)/logs $(COUNT_DIR)/reports
+	sed 's/\(parameter int NUM_TILES = \)[0-9]*/\1$*/' rtl/top/olt_top.sv > $(COUNT_DIR)/rtl/olt_top.sv
+	SYNTH_TOP=olt_top SYNTH_OUT=$(COUNT_DIR)/synth SYNTH_SDC=constraints/olt_top.sdc \
+	SYNTH_SOURCES="$(RTL_COMMON) $(RTL_TILE) $(filter-out rtl/top/olt_top.sv,$(RTL_TOP)) $(COUNT_DIR)/rtl/olt_top.sv" \
+	SYNTH_BLACKBOXES=olt_tile MACRO_SLOW_LIBS="$(SRAM_SLOW_LIBS)" MACRO_LEFS="$(SRAM_LEFS)" \
+	$(SYNTH) > $(COUNT_DIR)/synth/synth.log 2>&1
+	$(TOP_ENV) RESULTS_DIR=$(COUNT_DIR) NETLIST=$(COUNT_DIR)/synth/olt_top.v $(PNR) flow/top/floorplan.tcl 2>&1 | tee $(COUNT_DIR)/logs/2_1_floorplan.log
+
+# Small pictures of the placed and routed levels for the run records, in 64
+# colours
+RUN_IMAGES := runs/images/olt_top_place.png runs/images/olt_top_route.png runs/images/olt_tile_route.png
+
+runs/images/olt_top_place.png: $(TOP_DIR)/3_4_place.def
+runs/images/olt_top_route.png: $(TOP_FINAL)/olt_top.def
+runs/images/olt_tile_route.png: $(TILE_FINAL)/olt_tile.def
+
+$(RUN_IMAGES): flow/common/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(filter %.def,$^) IMAGE_FILE=$(BUILD)/$(@F) IMAGE_WIDTH=640 MACRO_LEFS="$(SRAM_LEFS) $(TILE_LEF)" \
+	$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(BUILD)/image_$(@F).log 2>&1
+	convert $(BUILD)/$(@F) -colors 64 PNG8:$@
+
+run-images: $(RUN_IMAGES)
+
+.PHONY: run-images

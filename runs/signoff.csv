@@ -11,18 +11,18 @@ olt_tile,bench_ready_low_cycles,0
 olt_tile,bench_records,30
 olt_tile,bench_underrun_mask,0
 olt_tile,bench_words,780
-olt_tile,cell_area_um2,361040
-olt_tile,core_area_um2,649298
-olt_tile,die_area_um2,666547
+olt_tile,cell_area_um2,362016
+olt_tile,core_area_um2,603455
+olt_tile,die_area_um2,619850
 olt_tile,excepted_endpoints,0
 olt_tile,exceptions,2
-olt_tile,hold_slack_ns,0.085127
+olt_tile,hold_slack_ns,0.080558
 olt_tile,period_ns,7.142
-olt_tile,power_mw,6.55849
-olt_tile,setup_slack_ns,0.701395
+olt_tile,power_mw,6.73381
+olt_tile,setup_slack_ns,0.423078
 olt_tile,synth_cells,17062
 olt_tile,timed_endpoints,18746
-olt_tile,wire_length_um,946476
+olt_tile,wire_length_um,977387
 olt_top,bench_ack_cycles_max,16
 olt_top,bench_dropped,0
 olt_top,bench_epoch_cycles,271

@@ -90,7 +90,7 @@ reason = "the chains are stitched by the layout flow after a first global placem
 [power]
 workload = "test=workload"
 # each tile's own power in the same workload, from the tile's sign-off figures
-macro_mw.olt_tile = 6.84
+macro_mw.olt_tile = 6.73
 sources.VDD = [
   ["TopMetal2", 1142.12, 60.48], ["TopMetal2", 2835.24, 60.48], ["TopMetal2", 1142.12, 136.08], ["TopMetal2", 2835.24, 136.08], ["TopMetal2", 1142.12, 211.68], ["TopMetal2", 2835.24, 211.68],
   ["TopMetal2", 1142.12, 287.28], ["TopMetal2", 2835.24, 287.28], ["TopMetal2", 1142.12, 362.88], ["TopMetal2", 2835.24, 362.88], ["TopMetal2", 1142.12, 438.48], ["TopMetal2", 2835.24, 438.48],

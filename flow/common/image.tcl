@@ -9,4 +9,8 @@ if {[info exists ::env(MACRO_LEFS)]} {
   }
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 1.0 $::env(IMAGE_FILE)
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
+} else {
+  save_image -resolution 1.0 $::env(IMAGE_FILE)
+}

@@ -116,7 +116,7 @@ set scanned_cells [expr {[scanned_cell_area] - $tile_count * $tile_width * $tile
 set grown_cells [expr {$scanned_cells * (1.0 + $::env(AREA_GROWTH) / 100.0)}]
 set l_area [expr {$tile_count * $tile_width * $tile_height + ($grown_cells + $sram_area) / ($::env(TOP_UTILIZATION) / 100.0)}]
 set box_area [expr {$l_area / (1.0 - $notch_x_share * $notch_y_share)}]
-set width [snap [expr {sqrt($box_area * $aspect)}] $site_width]
+set width [snap [expr {sqrt($box_area * $aspect)}] $site_width up]
 puts [format "floorplan: %d tiles of %.2f x %.2f um, top cells %.0f um2 scanned and %.0f um2 grown, SRAMs %.0f um2, L %.0f um2, box %.0f um2" \
   $tile_count $tile_width $tile_height $scanned_cells $grown_cells $sram_area $l_area $box_area]
 
@@ -130,11 +130,11 @@ puts [format "floorplan: %d tiles of %.2f x %.2f um, top cells %.0f um2 scanned 
 set north_row [expr {[llength $north_places] * $tile_step - $channel}]
 set south_row [expr {[llength $south_places] * $tile_step - $channel}]
 while 1 {
-  set height [snap [expr {$width / $aspect}] $row_height]
+  set height [snap [expr {$width / $aspect}] $row_height up]
   set notch_width [snap [expr {$notch_x_share * $width}] $site_width]
   set notch_height [snap [expr {$notch_y_share * $height}] $row_height]
   set pocket [expr {$width - $north_row - 2 * $::env(SRAM_SIDE_MIN)}]
-  set band [expr {$height - 2 * $tile_height}]
+  set band [expr {[snap [expr {$height - $tile_height}] $::env(GCELL_SIZE) down] - [snap $tile_height $::env(GCELL_SIZE) up]}]
   set column_space [expr {$height - $notch_height - $stacked - 4 * $::env(SRAM_CHANNEL)}]
   if {$notch_width + $strip + $south_row <= $width && $pocket >= $column_width && $band >= $::env(BAND_MIN) \
       && $column_space >= 0 && $notch_height <= $height - $tile_height - $::env(BAND_MIN)} {
@@ -211,28 +211,31 @@ foreach row [list $north_places $south_places] {
 # strip under the dump pins at the north edge, the others the channels
 # between the pairs. The column's height from the notch to the north edge,
 # less the SRAMs and the back-to-back gaps, is shared equally by the four
-# channels, but never below SRAM_CHANNEL.
+# channels, but never below SRAM_CHANNEL. The SRAMs are stacked from the
+# notch upwards on whole rows, so the channel over the notch, which carries
+# the most wires, keeps its share and the north strip takes the rounding.
 set sram_halo $::env(SRAM_HALO)
 set pocket_east [lindex [dict get $tile_box [lindex $north_places 0]] 0]
 set column_centre [expr {$pocket_east / 2.0}]
 set sram_channel [expr {max($::env(SRAM_CHANNEL), ($height - $notch_height - $stacked) / 4.0)}]
-set top_edge [expr {$height - $sram_channel}]
+set bottom_edge [expr {$notch_height + $sram_channel}]
 set sram_box {}
-for {set index 5} {$index >= 0} {incr index -1} {
+for {set index 0} {$index < 6} {incr index} {
   set inst [lindex $column $index]
   lassign [size_of $inst] sram_width sram_height
   set flipped [expr {$index % 2}]
-  set y [snap [expr {$top_edge - $sram_height}] $row_height down]
+  set y [snap $bottom_edge $row_height up]
   set x [snap [expr {$column_centre - $sram_width / 2.0}] $site_width]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$flipped ? "MX" : "R0"}] -exact
   $inst setPlacementStatus FIRM
   dict set sram_box $index [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
-  set top_edge [expr {$y - ($flipped ? $sram_gap : $sram_channel)}]
+  set bottom_edge [expr {$y + $sram_height + ($flipped ? $sram_channel : $sram_gap)}]
   puts [format "floorplan: SRAM %s at (%.2f, %.2f), %s" [$inst getName] $x $y [expr {$flipped ? "MX" : "R0"}]]
 }
 set column_bottom [lindex [dict get $sram_box 0] 1]
-if {$column_bottom < $notch_height + $::env(SRAM_CHANNEL)} {
-  error "floorplan: the SRAM column reaches down to $column_bottom um, too close to the notch"
+set column_top [lindex [dict get $sram_box 5] 3]
+if {$height - $column_top < $::env(SRAM_CHANNEL)} {
+  error "floorplan: the SRAM column reaches up to $column_top um, too close to the north edge"
 }
 
 # Check the macros' places

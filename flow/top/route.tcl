@@ -138,6 +138,46 @@ set drc_report $results/reports/5_2_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 lassign [router_markers $drc_report] markers notch_markers
 set antenna_nets [check_antennas -report_file $results/reports/5_2_route_antenna.rpt]
+
+# Repair antennas that detailed routing made
+# A detailed route can run a net longer on one layer than its global route,
+# past the margin that the antenna repair kept. The fill makes room for the
+# new diodes and comes back afterwards, and the router then mends only the
+# nets that changed.
+# The repair leaves nets under dont_touch alone, such as the scan enable
+# tree, so each gate that such a net still overloads gets a diode of its own.
+proc violating_pins {report} {
+  set pins {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+      set current $pin
+    } elseif {[string match *VIOLATED* $line] && $current ni $pins} {
+      lappend pins $current
+    }
+  }
+  close $file
+  return $pins
+}
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+  puts "route: antenna round $round on $antenna_nets nets"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  foreach pin [violating_pins $results/reports/5_2_route_antenna.rpt] {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+      puts "route: diode beside $pin"
+      add_diode [$iterm getNet] {*}[pin_centre $iterm]
+    }
+  }
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  lassign [router_markers $drc_report] markers notch_markers
+  set antenna_nets [check_antennas -report_file $results/reports/5_2_route_antenna.rpt]
+}
 if {$markers > $notch_markers || $antenna_nets > 0} {
   save_stage 5_2_route_failed
   error "route: the router left [expr {$markers - $notch_markers}] violations ($drc_report) and $antenna_nets antenna violations"
