@@ -134,26 +134,21 @@ if {$sdc_mode eq "func"} {
 # data and read words are read only after the level that announces them has
 # passed its synchronizer, two or more cycles later. A bound of one core
 # period on every crossing keeps them within that window in both modes; hold
-# is meaningless between unrelated clocks.
+# is meaningless between unrelated clocks. Every path between the two clocks
+# starts at one of those registers, which sign-off's crossing check holds to,
+# so the bounds are set between the clocks and cover nothing else.
 set crossing_bound 7.142
 
-# Handshake, register side to core: request level and held request words
+# Register side to core: request level, held request words and the register
+# side's reset state
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# Handshake, register side to core: no hold between unrelated clocks
+# Register side to core: no hold between unrelated clocks
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# Handshake, core to register side: acknowledge and busy levels and read data
+# Core to register side: acknowledge and busy levels, read data and the core's
+# reset state
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# Handshake, core to register side: no hold between unrelated clocks
+# Core to register side: no hold between unrelated clocks
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-
-# Reset state of the register side, read by the core's reset-state synchronizer
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_reg_port.port_alive*}] -to [get_clocks clk_core]
-# Reset state of the register side: no hold between unrelated clocks
-set_false_path -hold -from [get_cells {u_reg_port.port_alive*}] -to [get_clocks clk_core]
-# Reset state of the core, read by the register side's reset-state synchronizer
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells {u_reg_bridge.core_alive*}] -to [get_clocks clk_reg]
-# Reset state of the core: no hold between unrelated clocks
-set_false_path -hold -from [get_cells {u_reg_bridge.core_alive*}] -to [get_clocks clk_reg]
 
 if {$sdc_mode eq "func"} {
   # Reset ports: assertion is asynchronous and release is synchronized, so

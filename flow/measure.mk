@@ -219,3 +219,18 @@ utilization:
 	test $$failed -eq 0
 
 .PHONY: $(POWER_RUNS:%=power-%) $(FLAT_RUNS:%=flat-timing-%)
+
+# Timing exceptions of each mode, with the endpoints that each one covers
+EXCEPTION_MODES := func shift
+
+exceptions: $(EXCEPTION_MODES:%=exceptions-%)
+
+$(EXCEPTION_MODES:%=exceptions-%): exceptions-%:
+	@$(call measure_need,$(MEASURE_NETLISTS))
+	@mkdir -p $(MEASURE_DIR)
+	SIGNOFF_MODE=$* FLAT_LIBS="$(MEASURE_LIBS_slow)" FLAT_SDC=$(TOP_SDC) \
+	FLAT_TILE_NETLIST=$(MEASURE_TILE_NETLIST) FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+	EXCEPTIONS_REPORT=$(MEASURE_DIR)/exceptions_$*.rpt \
+	$(MEASURE_PNR) scripts/exceptions.tcl 2>&1 | tee $(MEASURE_DIR)/exceptions_$*.log | grep -v '^read \|^wrote '
+
+.PHONY: exceptions $(EXCEPTION_MODES:%=exceptions-%)

@@ -17,8 +17,14 @@ TOP_NOTCH := 0.40 0.45
 TOP_TILE_CHANNEL := 4.8
 TOP_SAMPLE_STRIP := 40
 TOP_SRAM_GAP := 2
-TOP_SRAM_HALO := 2
+TOP_SRAM_HALO := 2.5
 TOP_ROW_HALO_X := 4.0
+
+# Rows keep 2.5 um clear above and below a macro. The SRAMs' n-well reaches
+# 0.22 um past their edge, and a flipped row's n-well 0.39 um below its own,
+# so a row 2.18 um above an SRAM left 1.56 um of p-well between them, under
+# the kit's 1.8 um (NW.b1).
+TOP_ROW_HALO_Y := 2.5
 
 # The SRAM pin channels share the column's spare height, but are never lower
 # than this, and global placement fills them to 70% at most
@@ -50,7 +56,7 @@ TOP_ENV = DESIGN=olt_top RESULTS_DIR=$(TOP_DIR) SDC_FILE=$(TOP_SDC) SDC_TEST_POR
 	TOP_UTILIZATION=$(TOP_UTILIZATION) AREA_GROWTH=$(TOP_GROWTH) TOP_ASPECT_RATIO=$(TOP_ASPECT) \
 	NOTCH_WIDTH_SHARE=$(word 1,$(TOP_NOTCH)) NOTCH_HEIGHT_SHARE=$(word 2,$(TOP_NOTCH)) \
 	TILE_CHANNEL=$(TOP_TILE_CHANNEL) SAMPLE_STRIP=$(TOP_SAMPLE_STRIP) \
-	SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) SRAM_GAP=$(TOP_SRAM_GAP) SRAM_HALO=$(TOP_SRAM_HALO) ROW_HALO_X=$(TOP_ROW_HALO_X) \
+	SRAM_CHANNEL=$(TOP_SRAM_CHANNEL) SRAM_GAP=$(TOP_SRAM_GAP) SRAM_HALO=$(TOP_SRAM_HALO) ROW_HALO_X=$(TOP_ROW_HALO_X) ROW_HALO_Y=$(TOP_ROW_HALO_Y) \
 	SRAM_CHANNEL_DENSITY=$(TOP_SRAM_CHANNEL_DENSITY) SRAM_SIDE_MIN=$(TOP_SRAM_SIDE_MIN) \
 	BAND_MIN=$(TOP_BAND_MIN) SRAM_SIDE_ADJUSTMENTS="$(TOP_SRAM_SIDE_ADJUSTMENTS)" SRAM_SIDE_REACH=$(TOP_SRAM_SIDE_REACH) \
 	GCELL_SIZE=$(TOP_GCELL)
@@ -80,11 +86,18 @@ route-trial-top: $(TOP_DIR)/reports/3_5_route_trial.rpt
 $(TOP_DIR)/reports/3_5_route_trial.rpt: $(TOP_DIR)/3_4_place.odb flow/top/route_trial.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
 	$(TOP_ENV) $(PNR) flow/top/route_trial.tcl 2>&1 | tee $(TOP_DIR)/logs/3_5_route_trial.log
 
+# Repair margins after the clock tree and at global route
+# Sign-off's extraction put 12% more load on the dump ring's read pointer than
+# the flow's (337 fF against the limit of 300 fF) and took 0.185 ns of setup
+# slack from its path, so repair keeps a fifth of the slew and load limits
+# and 0.15 ns of setup in hand.
+TOP_REPAIR_MARGINS := SLEW_MARGIN=20 CAP_MARGIN=20 SETUP_MARGIN=0.15
+
 # Clock trees, reset and scan enable trees, then repair at both corners
 # IHP's fanout limit of 8 holds on clock nets too. Hold into the SRAMs needs
 # a margin of 0.1 ns. Each SRAM's clock leads its read registers by 0.1 ns
 # at placement, which global routing took down by 65 ps.
-TOP_CTS_ENV = CTS_FANOUT=8 CTS_MAX_SKEW=0.15 CTS_SRAM_LEAD=0.1 HOLD_MARGIN=0.1
+TOP_CTS_ENV = CTS_FANOUT=8 CTS_MAX_SKEW=0.15 CTS_SRAM_LEAD=0.1 HOLD_MARGIN=0.1 $(TOP_REPAIR_MARGINS)
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
@@ -93,19 +106,26 @@ $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(TOP_DIR)/3_4_place.odb flow/top/c
 
 # Tile antenna diodes, global route, repair, fill and detailed route
 # The antenna margin keeps repaired nets 10% under the kit's ratios.
-TOP_ROUTE_ENV = HOLD_MARGIN=0.1 ANTENNA_MARGIN=10
+TOP_ROUTE_ENV = HOLD_MARGIN=0.1 ANTENNA_MARGIN=10 $(TOP_REPAIR_MARGINS)
 
 route-top: $(TOP_DIR)/5_route.odb
 
 $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb flow/top/route.tcl flow/top/corners.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
 	$(TOP_ENV) $(TOP_ROUTE_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/5_route.log
 
+# Timing ECO on the routed database: repair on the extracted wires, and route
+# the nets that changed
+eco-top: $(TOP_DIR)/5_4_eco.odb
+
+$(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_4_eco.spef &: $(TOP_DIR)/5_route.odb flow/top/eco.tcl flow/top/corners.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
+	$(TOP_ENV) $(TOP_ROUTE_ENV) $(PNR) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/5_4_eco.log
+
 # Final database, DEF and netlist
 TOP_FINAL := $(TOP_DIR)/final
 
 finish-top: $(TOP_FINAL)/olt_top.odb $(TOP_FINAL)/olt_top.gds views-top
 
-$(TOP_FINAL)/olt_top.odb $(TOP_FINAL)/olt_top.def $(TOP_FINAL)/olt_top.v &: $(TOP_DIR)/5_route.odb flow/top/finish.tcl flow/top/corners.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
+$(TOP_FINAL)/olt_top.odb $(TOP_FINAL)/olt_top.def $(TOP_FINAL)/olt_top.v &: $(TOP_DIR)/5_4_eco.odb flow/top/finish.tcl flow/top/corners.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
 	@mkdir -p $(TOP_FINAL)
 	$(TOP_ENV) FINAL_DIR=$(TOP_FINAL) $(PNR) flow/top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/6_finish.log
 
@@ -179,7 +199,7 @@ check-floorplan-top: $(TOP_DIR)/3_4_place.def
 		--max-channel $(TOP_MAX_CHANNEL) --max-layer $(TOP_MAX_LAYER) \
 		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits signoff/olt_top.limits.toml
 
-.PHONY: floorplan-top place-top route-trial-top cts-top route-top finish-top views-top picture-top check-floorplan-top
+.PHONY: floorplan-top place-top route-trial-top cts-top route-top eco-top finish-top views-top picture-top check-floorplan-top
 
 # Supply source points of both sign-off configurations, from the grids of
 # the top's floorplan and the routed tile

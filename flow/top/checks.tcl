@@ -110,3 +110,47 @@ proc top_areas {} {
   set scale [expr {pow([[ord::get_db_block] getDbUnitsPerMicron], 2)}]
   list [expr {$cell_area / $scale}] [expr {$sram_area / $scale}] [expr {$top_area / $scale}]
 }
+
+# Return 1 if a marker's box is a line on an edge of the die's outline
+proc on_outline {x_low y_low x_high y_high} {
+  set points [[[ord::get_db_block] getDieAreaPolygon] getPoints]
+  set count [llength $points]
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [lindex $points $index] x1 y1
+    lassign [lindex $points [expr {($index + 1) % $count}]] x2 y2
+    if {$y1 == $y2 && $y_low <= $y1 && $y_high >= $y1 && $y_high - $y_low <= 2 && \
+        $x_low >= min($x1, $x2) && $x_high <= max($x1, $x2)} {
+      return 1
+    }
+    if {$x1 == $x2 && $x_low <= $x1 && $x_high >= $x1 && $x_high - $x_low <= 2 && \
+        $y_low >= min($y1, $y2) && $y_high <= max($y1, $y2)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return the router's markers in a report, and those of them that are only
+# a port touching the notch
+# The router takes the notch for an obstruction, so each pin on the notch's
+# edges touches it along a line, and no wire can mend that. Sign-off's
+# checker finds nothing there.
+proc router_markers {report} {
+  set markers 0
+  set notch 0
+  if {![file exists $report]} {
+    return {0 0}
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pattern {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+  foreach {- sources x_low y_low x_high y_high} [regexp -all -inline $pattern $text] {
+    incr markers
+    set box [lmap value [list $x_low $y_low $x_high $y_high] { ord::microns_to_dbu $value }]
+    if {[regexp {obstruction:\s*$} $sources] && [on_outline {*}$box]} {
+      incr notch
+    }
+  }
+  list $markers $notch
+}

@@ -218,8 +218,8 @@ save_stage 4_1_cts
 # Repair slew and load, setup at the slow corner and hold at both
 estimate_parasitics -placement
 report_corners 4_1_cts
-repair_design
-repair_timing -setup
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_connect

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/top/checks.tcl
 source $::env(FLOW_DIR)/top/corners.tcl
-load_stage_corners 5_route
+load_stage_corners 5_4_eco
 set final $::env(FINAL_DIR)
 file mkdir $final
 
@@ -21,5 +21,5 @@ write_def $final/olt_top.def
 write_verilog $final/olt_top.v
 
 # Report the timing on the routed wires
-read_spef $results/5_route.spef
+read_spef $results/5_4_eco.spef
 report_corners 6_final

@@ -244,13 +244,14 @@ check_macros
 
 # Remove the rows under the macros and in the tile channels
 # A row that touches a macro's edge would put its rail on the macro's Metal1
-# obstruction, so rows keep a micron clear above and below a macro. Beside
+# obstruction, and a row just above or below an SRAM leaves too little p-well
+# between the two n-wells, so rows keep ROW_HALO_Y clear of a macro. Beside
 # one they keep ROW_HALO_X clear, because the SRAMs' wells and buried n-layer
 # reach their sides, and the kit wants up to 3.2 um of p-well between them and
 # a cell's n-well (NW.b1, NBL.c, NBL.d). Pieces narrower than one and a half
 # channels go too, which takes out the tile channels and leaves the sample
 # strip.
-cut_rows -halo_width_x $::env(ROW_HALO_X) -halo_width_y 1.0 -row_min_width [expr {1.5 * $channel}]
+cut_rows -halo_width_x $::env(ROW_HALO_X) -halo_width_y $::env(ROW_HALO_Y) -row_min_width [expr {1.5 * $channel}]
 
 # Keep a halo on each SRAM's pin edge only
 # A pin edge is the bottom of an unflipped SRAM and the top of a flipped one.
