@@ -36,10 +36,18 @@ Testbench
    * - ``tb/olt_bench_pkg.sv``
      - ``olt_bench_pkg``
      - register addresses, epoch constants, the failure count and case paths
+   * - ``tb/gate_watch.sv``
+     - ``gate_watch``
+     - decides which tile clocks must stand still and checks their edges
+   * - ``tb/gate_probe.sv``, ``tests/netlist/gate_probe.sv``
+     - ``gate_probe``
+     - binds ``gate_watch`` into ``olt_tb`` and hands it the tile clocks of the
+       RTL or of the layout netlists
 
 The design stands once, with its default ``NUM_TILES`` of 5. The testbench
-sets no parameter, makes no hierarchical reference into the design and writes
-no file.
+sets no parameter and writes no file. Apart from the clock-gate probe, which
+is bound in from its own files (see "Clock gates of disabled channels"), it
+makes no hierarchical reference into the design.
 
 ``clk_core`` runs at the period given by ``+period_ns`` (7.142 ns when it is
 missing) and ``clk_reg`` at 20 ns. Each run delays ``clk_reg`` by its own
@@ -61,10 +69,11 @@ commands, and the project's Makefile includes it.
    * - command
      - what it does
    * - ``make sim``
-     - every run in the simulator, then a summary that fails if any run fails
+     - every run in the simulator, with the clock-gate probe, then a summary
+       that fails if any run fails
    * - ``make sim-verilator``
      - every run in Verilator, built with ``--binary --timing`` as sign-off
-       builds it, then the summary
+       builds it and with the clock-gate probe, then the summary
    * - ``make sim-NAME``, ``make sim-verilator-NAME``
      - one run
    * - ``build/sim/verilator/olt_tb +test=NAME``
@@ -195,7 +204,9 @@ A run has three phases:
    reach every flop straight from the ports. A flop behind a closed clock
    gate sees its asynchronous reset only if the reset inside falls, which a
    reset synchronizer that starts low would otherwise never show, and no
-   clocked check meets the state from before the reset.
+   clocked check meets the state from before the reset. ``test_mode`` is low
+   from then on, so the release and every later reset take the functional
+   path (see "Reset paths").
 #. Traffic. From the first ``clk_core`` cycle after the last setup operation
    finished, one stimulus line is applied per cycle. The host starts each
    later operation once the traffic cycle has reached its issue cycle and the
@@ -203,6 +214,44 @@ A run has three phases:
 #. Drain. After the last line the inputs stay idle with ``dump_ready`` high.
    The testbench waits up to 50,000 cycles for the remaining expected words
    and host operations, then 2,000 cycles more to see that no word follows.
+
+Reset paths
+-----------
+
+Each reset reaches the core and the register port either straight from its
+port, while ``test_mode`` is high, or through its two-stage synchronizer,
+which asserts at once and releases after two edges of its clock. The
+testbench uses the bypass only to assert the setup reset before the first
+clock edge. Every other reset edge, in every run, comes with ``test_mode``
+low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - run
+     - setup reset
+     - resets during the run
+   * - every run
+     - asserted with ``test_mode`` high (bypass), released with ``test_mode``
+       low (synchronizers)
+     -
+   * - ``reset_core``
+     - as every run
+     - 4 core resets, one from a stimulus line and three from kind 6
+       operations, asserted and released with ``test_mode`` low
+   * - ``reset_reg``
+     - as every run
+     - 13 register resets, five from stimulus lines and eight from kind 5
+       operations, asserted and released with ``test_mode`` low
+   * - the other eight
+     - as every run
+     - none
+
+The reset path check fails a run at any edge of ``rst_core_n`` or
+``rst_reg_n`` after the setup assertion that comes with ``test_mode`` high.
+Each run prints how many it saw, for example ``resets: 9 reset edges after
+the setup assertion, 0 of them with test_mode high`` in ``reset_core``.
 
 The model relies on timing rules that the generator keeps: an operation
 issued at traffic cycle N acts in the core between cycles N and N + 64,
@@ -318,6 +367,12 @@ Checks
    * - unknown values
      - ``reg_ack`` and the dump port are never X or Z after the setup reset.
        Only the four-state simulator can see this.
+   * - reset path
+     - Every edge of ``rst_core_n`` or ``rst_reg_n`` after the setup reset's
+       assertion comes with ``test_mode`` low.
+   * - clock gates
+     - A disabled, stopped channel's tile clock and channel clock stand still,
+       as "Clock gates of disabled channels" sets out. Checked by the probe.
    * - case files
      - Each file exists and holds exactly the number of entries that
        ``length.hex`` gives, host kinds are 0 to 6, the end marker is last,
@@ -329,6 +384,64 @@ Checks
 
 The checks are procedural code in the monitors, not concurrent assertions, so
 they run the same in both simulators whatever their assertion settings.
+
+Clock gates of disabled channels
+--------------------------------
+
+The specification stops a disabled channel's clocks (Hollandite-OLT
+specification, Clocks, resets and test). A stopped, disabled tile that no
+access reaches gets no clock edge from its trunk gate, and a channel that does
+not run keeps its channel gate closed. The idle power figure rests on both,
+and no port shows either. The probe watches two clocks of each tile: the tile's clock pin behind
+the trunk gate, and the output of the channel gate, from which the carrier,
+code, correlator group and snapshot gates take their clock.
+
+In the middle of each core cycle ``gate_watch`` decides which of these clocks
+must stand still at the edge that closes the cycle. A rising edge of such a
+clock fails the run, with the tile and the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - clock
+     - must stand still while
+   * - channel gate output
+     - the channel is dormant, ``test_mode`` is low, and 16 core cycles have
+       passed since the setup reset or any later core reset ended
+   * - tile clock pin
+     - as the channel gate output, and no host access to the tile's
+       registers (0x800 + 0x100 t to 0x8FF + 0x100 t) is in flight or ended
+       less than 16 core cycles ago
+
+A channel is dormant from the setup reset until a write to ``CHAN_ENABLE``
+with its bit set begins (``reg_req`` rises). It becomes dormant again at the
+second epoch boundary, by the testbench's epoch rule, after the acknowledge of
+a write that clears its bit. It stops at the first of these boundaries, and
+the collector has read its last snapshot before the second, which comes at
+least 1,400 cycles later. A
+core reset makes every channel dormant unless a write to ``CHAN_ENABLE`` is in
+flight. An operation cut by a register reset stays in flight until the next
+acknowledge, because the core may still perform it until then.
+
+Each run prints, for every tile, the cycles in which each clock had to stand
+still and the edges seen in them, for example ``gates: tile 3, trunk still for
+8078 cycles (0 edges), channel still for 8078 cycles (0 edges)`` in ``idle``.
+The ``idle`` run checks every tile through its whole traffic, and
+``two_channel`` checks tiles 0, 2 and 3 through its whole traffic.
+
+The probe is kept out of the testbench's own files and bound into ``olt_tb``
+from ``tb/gate_probe.sv``. Sign-off runs the testbench on the RTL, on its
+mutants and on the netlists, and refuses a testbench that reaches inside the
+design. Its mutant and netlist runs also flatten the level under test into
+one module with numbered nets, where the gates lose their names, so a probe
+could not attach there either. The probe therefore runs in ``make sim`` and
+``make sim-verilator``, and in the project's own simulations of the layout
+netlists, with ``tests/netlist/gate_probe.sv`` in place of
+``tb/gate_probe.sv``. That file names the same clocks as the netlists write
+them, for example ``\g_tile[3].u_tile`` and ``\u_gate_channel.u_cell``. A
+probe failure fails the run's verdict like any other check, but sign-off's
+bench, gate-level and mutation checks never see it.
 
 Epoch rule and epoch time
 -------------------------
@@ -400,7 +513,10 @@ What is not checked
 
 * Signal processing is checked only through the comparison with the model.
   The testbench knows no correlator, NCO or CORDIC result of its own.
-* Scan chains and test mode. ``scan_en`` and ``test_mode`` stay low.
+* Scan chains and test mode. ``scan_en`` stays low, and ``test_mode`` is high
+  only for the setup reset's assertion, before the first clock edge.
+* Clock gates other than the tiles' trunk and channel gates, such as the
+  top's unit gates and the tiles' register and read gates.
 * Clock-domain crossings, metastability and timing, which sign-off checks.
 * The outcome of a write cut by a register reset (kinds 4 and 5) is seen only
   through later reads in the case, and the testbench's epoch rule can't follow
@@ -408,7 +524,7 @@ What is not checked
   log.
 * Snapshot alignment inside the tiles (DR-9), which the design's own
   assertions cover.
-* ``NUM_TILES`` other than 6.
+* ``NUM_TILES`` other than 5.
 * X and Z on outputs in Verilator, which simulates two states.
 
 Each check was seen to fail once on a bad input, against a behavioral
@@ -419,3 +535,14 @@ acknowledge that falls late, rises in either reset or with no request,
 ``dump_valid`` high in reset, records with a wrong epoch number or length,
 collection slower than 1,400 cycles, unknown outputs, and case files of the
 wrong length or order.
+
+The reset path check failed in ``reset_core`` and ``reset_reg`` on a scratch
+copy of the testbench that kept ``test_mode`` high through the run, at the
+setup release and at every reset after it. The tile clock check failed on
+three bad designs: a copy of the RTL with tile 3's trunk-gate need stuck at 1
+(in ``idle``, ``two_channel``, ``enable`` and ``regmap``), a copy with the
+trunk gates' test enable inverted, and the placed top netlist with tile 3's
+trunk gate enable tied high (``idle``). The channel clock check failed on a
+copy of the RTL with the channel gate's test enable inverted (``two_channel``
+and ``enable``) and on the final tile netlist with that gate's test input
+tied high (``two_channel``).

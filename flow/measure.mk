@@ -103,7 +103,7 @@ $(POWER_RUNS:%=power-%): power-%: measure-spef
 	@$(call measure_need,$(MEASURE_NETLISTS))
 	@mkdir -p $(POWER_DIR)
 	@echo "power: $*, finding the window on $(MEASURE_NETLISTS)"
-	@$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv,olt_tb power_window,\
+	@$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv tb/gate_watch.sv tests/netlist/gate_probe.sv,olt_tb power_window,\
 		+test=$* +period_ns=$(SIM_PERIOD_NS)) > $(POWER_DIR)/$*.marks.log 2>&1 || true
 	@$(call bench_passed,$(POWER_DIR)/$*.marks.log,power)
 	@grep '^window:' $(POWER_DIR)/$*.marks.log
@@ -111,7 +111,7 @@ $(POWER_RUNS:%=power-%): power-%: measure-spef
 		--end $(word 2,$(POWER_WINDOW_$*)) --out $(POWER_DIR)/$*.window
 	@echo "power: $*, dumping the window"
 	@read start end < $(POWER_DIR)/$*.window; \
-	$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv,olt_tb power_window,\
+	$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv tb/gate_watch.sv tests/netlist/gate_probe.sv,olt_tb power_window,\
 		+test=$* +period_ns=$(SIM_PERIOD_NS) +vcd_file=$(POWER_DIR)/$*.vcd +vcd_from_ps=$$start +vcd_to_ps=$$end) \
 		> $(POWER_DIR)/$*.dump.log 2>&1 || true
 	@$(call bench_passed,$(POWER_DIR)/$*.dump.log,power)

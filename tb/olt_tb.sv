@@ -42,6 +42,9 @@ module olt_tb;
   logic clk_reg = 1'b0;
   logic setup_reset = 1'b0;
   logic power_up_bypass = 1'b1;
+  logic bypass_over = 1'b0;
+  int   reset_edges = 0;
+  int   bypassed_edges = 0;
   logic stim_core_reset = 1'b0;
   logic stim_reg_reset = 1'b0;
   logic host_core_reset;
@@ -268,6 +271,7 @@ module olt_tb;
       $display("FIGURE underrun_mask %0d", underrun_read);
     if (held_epoch_cycles_max >= 0)
       $display("epoch: at most %0d cycles from a tag to its last record word with dump_ready high", held_epoch_cycles_max);
+    $display("resets: %0d reset edges after the setup assertion, %0d of them with test_mode high", reset_edges, bypassed_edges);
   endtask
 
   task automatic finish_run();
@@ -295,6 +299,19 @@ module olt_tb;
   always @(posedge clk_core)
     core_cycle++;
 
+  // Check that every reset edge after the setup assertion goes through the
+  // synchronizers, so that the reset runs test the functional reset path
+  always @(rst_core_n, rst_reg_n) begin
+    if (bypass_over) begin
+      reset_edges++;
+      if (power_up_bypass !== 1'b0) begin
+        bypassed_edges++;
+        fail($sformatf("reset edge at %0.3f ns (rst_core_n %b, rst_reg_n %b) with test_mode high",
+                       $realtime, rst_core_n, rst_reg_n), bypassed_edges == 1);
+      end
+    end
+  end
+
   initial begin : run
     bit ok;
     int reg_phase;
@@ -316,6 +333,7 @@ module olt_tb;
     setup_reset = 1'b1;
     #0.5;
     power_up_bypass = 1'b0;
+    bypass_over = 1'b1;
 
     // Start both clocks
     fork
