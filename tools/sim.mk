@@ -27,6 +27,10 @@ endif
 
 SIM_BENCH_FILES := tb/olt_bench_pkg.sv tb/reg_host.sv tb/dump_monitor.sv tb/epoch_tracker.sv tb/olt_tb.sv
 
+# Clock-gate probe, bound into the testbench by the RTL's names; the netlist
+# runs take their own probe from tests/netlist
+SIM_PROBE_FILES := tb/gate_watch.sv tb/gate_probe.sv
+
 # Take the SRAM models without their timing checks, which report false hold violations at zero delay
 SIM_POPPY_DEFINES := -DFUNCTIONAL
 
@@ -53,12 +57,12 @@ endef
 
 # Every run in the simulator, then the summary
 sim: $(SIM_RUNS:%=sim-%)
-	$(call sim_summary,poppy)
+	$(call sim_summary,simulator)
 
 $(SIM_RUNS:%=sim-%): sim-%:
 	@mkdir -p $(SIM_DIR)/simulator
 	@echo "poppy: run $*"
-	@poppy sim $(SIM_POPPY_DEFINES) $(SIM_RTL_ARGS) $(SIM_BENCH_FILES) --top olt_tb --threads 1 --cache $(SIM_DIR)/simulator/cache \
+	@poppy sim $(SIM_POPPY_DEFINES) $(SIM_RTL_ARGS) $(SIM_BENCH_FILES) $(SIM_PROBE_FILES) --top olt_tb --threads 1 --cache $(SIM_DIR)/simulator/cache \
 		+test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/simulator/$*.log 2>&1 || true
 	@$(call sim_verdict,$(SIM_DIR)/simulator/$*.log,poppy $*)
 
@@ -68,10 +72,10 @@ sim-verilator: $(SIM_RUNS:%=sim-verilator-%)
 
 sim-verilator-build: $(SIM_DIR)/verilator/olt_tb
 
-$(SIM_DIR)/verilator/olt_tb: $(SIM_RTL_DEPS) $(SIM_BENCH_FILES) tools/sim.mk
+$(SIM_DIR)/verilator/olt_tb: $(SIM_RTL_DEPS) $(SIM_BENCH_FILES) $(SIM_PROBE_FILES) tools/sim.mk
 	@mkdir -p $(@D)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module olt_tb \
-		--Mdir $(@D)/obj -o ../olt_tb $(SIM_RTL_ARGS) $(SIM_BENCH_FILES) > $(@D)/build.log 2>&1 \
+		--Mdir $(@D)/obj -o ../olt_tb $(SIM_RTL_ARGS) $(SIM_BENCH_FILES) $(SIM_PROBE_FILES) > $(@D)/build.log 2>&1 \
 		|| { tail -n 40 $(@D)/build.log; exit 1; }
 
 $(SIM_RUNS:%=sim-verilator-%): sim-verilator-%: $(SIM_DIR)/verilator/olt_tb
