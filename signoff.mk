@@ -18,23 +18,85 @@ signoff: finish-tile views-tile finish-top
 		MEASURE_TOP_SPEF_typ=$(TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 		MEASURE_TOP_SPEF_fast=$(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 
-# Collect the hand-off views of both levels: GDS, LEF, Liberty at every
-# corner, netlists, the flat netlist, parasitics and constraints
+# Hand-off views
+# Each level hands over its GDS, abstract, final netlist, a timing view and
+# sign-off's parasitics at every corner, and its constraints in both modes.
+# The top adds a flat netlist with its tiles.
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+handoff_views = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+HANDOFF_VIEWS := $(call handoff_views,olt_tile) $(call handoff_views,olt_top) olt_top_flat.v
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+signoff_corner = $(filter $(1)_%,$(SIGNOFF_CORNERS))
+YOSYS ?= yosys
+
+# Copy a level's parasitics from its sign-off run, keeping their dates, which
+# the check compares with the layout's. Arguments: level, sign-off folder.
+define handoff_spef
+$(foreach corner,$(HANDOFF_CORNERS),spef=$(2)/parasitics/$(call signoff_corner,$(corner)).spef; \
+	if test -f $$spef; then cp -p $$spef $(HANDOFF_DIR)/$(1)_$(corner).spef; \
+	else echo "handoff: $$spef is missing, make signoff extracts it"; fi;)
+endef
+
+# Write each mode's constraints of a level as one file of plain commands, read
+# as sign-off reads them, with the slow corner's parasitics. Arguments: level,
+# Liberty files of the slow corner, constraints, sign-off folder.
+define handoff_sdc
+for mode in $(HANDOFF_MODES); do \
+	log=$(HANDOFF_LOGS)/$(1)_$$mode.sdc.log; \
+	HANDOFF_MODE=$$mode HANDOFF_LIBS="$(2)" HANDOFF_ODB=$(BUILD)/$(1)/final/$(1).odb \
+	HANDOFF_SPEF=$(4)/parasitics/$(call signoff_corner,slow).spef HANDOFF_SDC=$(3) \
+	HANDOFF_FILE=$(HANDOFF_DIR)/$(1)_$$mode.sdc $(PNR) scripts/write_sdc.tcl > $$log 2>&1 \
+	&& grep '^write_sdc:' $$log || { tail -3 $$log; echo "handoff: no $$mode constraints of $(1), see $$log"; }; \
+done
+endef
+
+# Collect the views of both levels, then check every one. A view that can't be
+# made is left out, so that the check lists every one that is missing.
 handoff: finish-tile views-tile finish-top
-	@mkdir -p $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/*.part
 	cp $(TILE_FINAL)/olt_tile.gds $(TILE_FINAL)/olt_tile.v $(TILE_LEF) $(TILE_LIBS) $(HANDOFF_DIR)/
 	cp $(TOP_FINAL)/olt_top.gds $(TOP_FINAL)/olt_top.v $(TOP_VIEWS)/olt_top.lef $(TOP_VIEW_LIBS) $(HANDOFF_DIR)/
-	cp constraints/olt_tile.sdc constraints/olt_top.sdc $(HANDOFF_DIR)/
-	for level in olt_tile olt_top; do \
-		for corner in $(SIGNOFF_CORNERS); do \
-			spef=$(BUILD)/$$level/signoff/parasitics/$$corner.spef; \
-			test -f $$spef || { echo "handoff: $$spef is missing, run make signoff first"; exit 1; }; \
-			cp $$spef $(HANDOFF_DIR)/$${level}_$$corner.spef; \
-		done; \
-	done
-	yosys -q -p "read_liberty -lib $(SLOW_LIB) $(SRAM_SLOW_LIBS); \
+	@$(call handoff_spef,olt_tile,$(TILE_SIGNOFF))
+	@$(call handoff_spef,olt_top,$(TOP_SIGNOFF))
+	@$(call handoff_sdc,olt_tile,$(SLOW_LIB),$(TILE_SDC),$(TILE_SIGNOFF))
+	@$(call handoff_sdc,olt_top,$(SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE_SLOW_LIB),$(TOP_SDC),$(TOP_SIGNOFF))
+	$(YOSYS) -q -p "read_liberty -lib $(SLOW_LIB) $(SRAM_SLOW_LIBS); \
 		read_verilog $(TILE_FINAL)/olt_tile.v $(TOP_FINAL)/olt_top.v; hierarchy -top olt_top; flatten; \
-		write_verilog -noattr $(HANDOFF_DIR)/olt_top_flat.v"
-	@ls -l $(HANDOFF_DIR)
+		write_verilog -noattr $(HANDOFF_DIR)/olt_top_flat.v.part"
+	mv $(HANDOFF_DIR)/olt_top_flat.v.part $(HANDOFF_DIR)/olt_top_flat.v
+	$(PYTHON) scripts/check_handoff.py --dir $(HANDOFF_DIR) $(foreach view,$(HANDOFF_VIEWS),--view $(view)) \
+		$(foreach corner,$(SIGNOFF_CORNERS),--corner $(corner)) \
+		--layout olt_tile=$(TILE_FINAL)/olt_tile.def,$(TILE_SIGNOFF)/layout/final.def \
+		--layout olt_top=$(TOP_FINAL)/olt_top.def,$(TOP_SIGNOFF)/layout/final.def
 
-.PHONY: signoff handoff
+# Comparison of the top's timing views with flat timing of the same ports
+# Each arc is timed from the clock edge at its port: through the view under a
+# wrapper, as read and with the constraints' derates on its cell delays as the
+# chip will set them, and flat with sign-off's parasitics, all at the same
+# input transition and output load. The derated view may be at most 10 ps
+# optimistic, a little under the top's hold margin at the fast corner.
+VIEW_CHECK_DIR = $(BUILD)/view_check
+VIEW_CHECK_CORNERS := slow fast
+VIEW_CHECK_INPUTS := smp_valid@clk_core epoch_tick@clk_core dump_ready@clk_core reg_req@clk_reg reg_wdata[0]@clk_reg
+VIEW_CHECK_OUTPUTS := dump_valid@clk_core dump_data[0]@clk_core reg_ack@clk_reg reg_rdata[0]@clk_reg
+VIEW_CHECK_SLEW := 0.1
+VIEW_CHECK_LOAD := 0.020
+VIEW_CHECK_DERATE := 0.95 1.05
+VIEW_CHECK_TOLERANCE := 0.010
+VIEW_CHECK_LIBS_slow := $(SLOW_LIB) $(SRAM_SLOW_LIBS)
+VIEW_CHECK_LIBS_fast := $(FAST_LIB) $(SRAM_FAST_LIBS)
+
+view-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	$(PYTHON) scripts/view_check.py --command "$(MEASURE_PNR)" --script scripts/view_check.tcl \
+		$(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner)=$(TOP_VIEWS)/olt_top_$(corner).lib \
+		--libs $(corner)="$(VIEW_CHECK_LIBS_$(corner))" \
+		--spef $(corner)=$(TILE_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef,$(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef) \
+		--tile-netlist $(TILE_FINAL)/olt_tile.v --top-netlist $(TOP_FINAL)/olt_top.v --sdc $(TOP_SDC) \
+		$(foreach arc,$(VIEW_CHECK_INPUTS),--input '$(arc)') $(foreach arc,$(VIEW_CHECK_OUTPUTS),--output '$(arc)') \
+		--slew $(VIEW_CHECK_SLEW) --load $(VIEW_CHECK_LOAD) --derate "$(VIEW_CHECK_DERATE)" --tolerance $(VIEW_CHECK_TOLERANCE) --work $(VIEW_CHECK_DIR)
+
+.PHONY: signoff handoff view-check
