@@ -234,3 +234,20 @@ $(EXCEPTION_MODES:%=exceptions-%): exceptions-%:
 	$(MEASURE_PNR) scripts/exceptions.tcl 2>&1 | tee $(MEASURE_DIR)/exceptions_$*.log | grep -v '^read \|^wrote '
 
 .PHONY: exceptions $(EXCEPTION_MODES:%=exceptions-%)
+
+# Antenna check of the top's GDS with the kit's deck, counting only real
+# diodes as protection. The tile's abstract carries no antenna figures, so
+# the router's check cannot see the nets across a tile's edge, and the kit's
+# deck takes a tile pin's higher metal for protection. It takes half an hour
+# or more, so it runs on its own, outside make measure.
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+ANTENNA_LEVELS := olt_top olt_tile
+
+$(ANTENNA_LEVELS:%=antenna-strict-%): antenna-strict-%:
+	@mkdir -p $(MEASURE_DIR)
+	@test -f $(BUILD)/$*/final/$*.gds || { echo "strict_antenna: FAIL, $(BUILD)/$*/final/$*.gds is missing"; exit 1; }
+	$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/$*/final/$*.gds --top $* --kit-deck $(ANTENNA_DECK) \
+		--work $(MEASURE_DIR)/antenna_$* 2>&1 | tee $(MEASURE_DIR)/antenna_$*.log
+
+.PHONY: $(ANTENNA_LEVELS:%=antenna-strict-%)

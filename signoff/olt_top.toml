@@ -1,7 +1,13 @@
 # Hollandite-OLT top level
-include = "signoff/olt_top.limits.toml"
+include = ["signoff/olt_top.limits.toml", "signoff/olt_top.decks_$decks.toml"]
 design = "designs/olt_top.json"
 patience = 4
+
+# The kit's extra DRC rules take over an hour at this size, so make signoff
+# leaves them out, as the command allows above 10,000 cells, and a release
+# run takes them with -D decks=release
+[vars]
+decks = "quick"
 
 [files]
 synth = "build/olt_top/synth/olt_top.v"
@@ -113,7 +119,3 @@ sources.VSS = [
   ["TopMetal2", 7.80, 1610.28], ["TopMetal2", 2835.24, 1610.28], ["TopMetal2", 7.80, 1685.88], ["TopMetal2", 2835.24, 1685.88], ["TopMetal2", 7.80, 1761.48], ["TopMetal2", 2835.24, 1761.48],
   ["TopMetal2", 7.80, 1837.08], ["TopMetal2", 2835.24, 1837.08], ["TopMetal2", 7.80, 1912.68], ["TopMetal2", 2835.24, 1912.68], ["TopMetal2", 7.80, 1988.28], ["TopMetal2", 2835.24, 1988.28],
 ]
-
-# Decks at the top's size, over 10,000 cells
-[decks]
-extra_rules = false
