@@ -7,9 +7,11 @@ SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Build both levels to GDS, then judge the tile, the top and the project's
 # own measurements, in that order. The top's run reads the tile's report.
+# SIGNOFF_FLAGS adds options to both runs, such as --record for the run
+# that the README quotes.
 signoff: finish-tile views-tile finish-top
-	$(SIGNOFF) run signoff/olt_tile.toml -j 8 --out $(TILE_SIGNOFF)
-	$(SIGNOFF) run signoff/olt_top.toml -j 8 --out $(TOP_SIGNOFF)
+	$(SIGNOFF) run signoff/olt_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF)
+	$(SIGNOFF) run signoff/olt_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
 	$(MAKE) --no-print-directory measure MEASURE_TILE_STAGE=final/olt_tile MEASURE_TOP_STAGE=final/olt_top \
 		MEASURE_TILE_SPEF_slow=$(TILE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
 		MEASURE_TILE_SPEF_typ=$(TILE_SIGNOFF)/parasitics/typ_1p20V_25C.spef \

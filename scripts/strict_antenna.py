@@ -55,7 +55,7 @@ def main():
     parser.add_argument("--klayout", default="klayout")
     args = parser.parse_args()
 
-    work = pathlib.Path(args.work)
+    work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     deck = work / "strict_antenna.drc"
     strict_deck(pathlib.Path(args.kit_deck), deck)
@@ -63,7 +63,7 @@ def main():
     if lyrdb.exists():
         lyrdb.unlink()
     report(f"checking {args.gds} ({args.top}); this takes half an hour or more")
-    result = subprocess.run([args.klayout, "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+    result = subprocess.run([args.klayout, "-b", "-r", str(deck), "-rd", f"input={pathlib.Path(args.gds).resolve()}", "-rd", f"topcell={args.top}",
                              "-rd", f"report={lyrdb}"], stdout=open(work / "strict_antenna.log", "w"), stderr=subprocess.STDOUT)
     if result.returncode != 0 or not lyrdb.exists():
         report(f"FAIL, the deck stopped with code {result.returncode} (log {work / 'strict_antenna.log'})")
