@@ -251,3 +251,17 @@ $(ANTENNA_LEVELS:%=antenna-strict-%): antenna-strict-%:
 		--work $(MEASURE_DIR)/antenna_$* 2>&1 | tee $(MEASURE_DIR)/antenna_$*.log
 
 .PHONY: $(ANTENNA_LEVELS:%=antenna-strict-%)
+
+PYTHON_EXE ?= python3
+
+# The strict antenna check on a drawn case with one gate under a large
+# Metal1 plate, which it must fail
+antenna-strict-case:
+	@mkdir -p $(MEASURE_DIR)/antenna_case
+	$(PYTHON_EXE) tests/antenna/make_case.py $(MEASURE_DIR)/antenna_case/antenna_case.gds
+	@if $(PYTHON) scripts/strict_antenna.py --gds $(MEASURE_DIR)/antenna_case/antenna_case.gds --top antenna_case \
+		--kit-deck $(ANTENNA_DECK) --work $(MEASURE_DIR)/antenna_case; then \
+		echo "strict_antenna: FAIL, the check passed a gate under 3,600 um2 of Metal1"; exit 1; \
+	else echo "strict_antenna: the check fails the drawn case, as it must"; fi
+
+.PHONY: antenna-strict-case
