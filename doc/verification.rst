@@ -110,14 +110,30 @@ within the windows that the specification leaves open, and refuses a case
 whose expected output differs between them.
 
 The generator also keeps a coverage account and exits with an error, naming
-each gap, unless the ten runs together take every channel through primary-code
-rollovers both in mid-run and on its start sample, wrap and step each
-secondary code in both places, show every correlator all eight subcarrier
-phases, and show every full-band correlator all 128 entries of the eight-phase
-table. Start chips, start twelfths of a chip and secondary indices vary
-between runs for this, and one channel's code model carries a rate error so
-that it drifts across subcarrier boundaries. CI regenerates the cases and
-fails if they differ from the committed ones.
+each gap, unless the ten runs together cover these items:
+
+* every channel through primary-code rollovers both in mid-run and on its
+  start sample, with each secondary code wrapping and stepping in both places
+* every correlator at all eight subcarrier phases, and every full-band
+  correlator at all 128 entries of the eight-phase table
+* for each secondary code, a channel that reaches its second code end after a
+  start at a point where the code's chip changes, because a fault that drops
+  the index back to its start value shows only from there on
+* a channel in which bit 1 of the carrier rate word decides the table index of
+  at least 16 samples, counted by a second carrier NCO that the generator runs
+  beside each tile on the same words with that bit flipped
+
+Start chips, start twelfths of a chip and secondary indices vary between runs
+for this, and one channel's code model carries a rate error so that it drifts
+across subcarrier boundaries. In ``ticks`` the code model of channel 0 runs its
+replica at 0.98 chips per sample, so the channel passes two code ends within
+the run. In ``regmap`` channel 3 starts with its carrier at rest, on a
+frequency word of -250 phase units per sample and a rate word of 0x55555555,
+and its start phase puts the turn of the phase just below a table boundary.
+Three steps of that rate fall one unit short of a carry, so bit 1 of the rate
+decides every third carry into the phase step, and near the turn that moves
+the table index. CI regenerates the cases and fails if they differ from the
+committed ones.
 
 Case files
 ----------

@@ -171,11 +171,15 @@ def satellites(residual_scale=1.0):
 # secondary index on its last chip.
 Placement = collections.namedtuple("Placement", "chip twelfth period start drift", defaults=(0, 0.0))
 TAG = m.CODE_LENGTH - 1
+
+# A code rate error that runs the replica at 0.98 chips per sample, so that a channel started on the last chip
+# passes a second code end about 10,440 samples later, within one run
+TWO_CODE_ENDS = 0.98 * FS - CHIP_RATE
 PLACEMENTS = {
     "workload": {0: Placement(9980, 5, 99), 1: Placement(TAG, 11, 64), 2: Placement(9830, 2, 41),
                  3: Placement(TAG, 10, 199), 4: Placement(7777, 1, 12)},
     "two_channel": {1: Placement(10010, 8, 99), 4: Placement(TAG, 11, 299)},
-    "ticks": {0: Placement(TAG, 10, 41), 2: Placement(TAG, 11, 99), 4: Placement(9930, 4, 199)},
+    "ticks": {0: Placement(TAG, 10, 53, drift=TWO_CODE_ENDS), 2: Placement(TAG, 11, 99), 4: Placement(9930, 4, 199)},
     "backpressure": {0: Placement(4321, 7, 0), 1: Placement(TAG, 10, 99, start=1),
                      2: Placement(10100, 3, 199, start=1), 3: Placement(9930, 6, 25), 4: Placement(233, 9, 37)},
     "underrun": {0: Placement(TAG, 11, 99), 2: Placement(5000, 0, 57, drift=2500.0), 3: Placement(TAG, 11, 12)},
@@ -185,6 +189,14 @@ PLACEMENTS = {
     "reset_reg": {0: Placement(10000, 9, 37), 3: Placement(9980, 0, 99), 4: Placement(3000, 6, 150)},
     "regmap": {2: Placement(TAG, 10, 36), 3: Placement(8000, 5, 81)},
 }
+
+# Carrier at rest for the first epoch after a channel's first start. The model's frequency word is minus the
+# given number of phase units per sample and its rate word is TURN_RATE, so the phase turns back after about three
+# times that many samples. The start phase puts the turn just below a table boundary. Three steps of TURN_RATE
+# fall one unit short of a carry, so bit 1 of the rate word decides every third carry into the phase step, and
+# near the turn that decides the table index.
+TURN_RATE = 0x55555555
+TURNS = {"regmap": {3: 250}}
 
 
 # Values filled in after the first pass
@@ -224,7 +236,73 @@ class SlotWords:
         return self.values[half]
 
 
+# Coverage of one run
+
+class CaseCoverage(m.Coverage):
+    """The model's coverage, the table indices that bit 1 of the carrier rate decides, and second code ends."""
+
+    def __init__(self):
+        super().__init__()
+        self.tiles = []
+        self.consumed = []
+        self.loads_seen = [0] * m.NUM_TILES
+        self.ends = [0] * m.NUM_TILES
+        self.second_ends = []
+        self.rate_bit = [0] * m.NUM_TILES
+        self.flipped = [None] * m.NUM_TILES
+
+    def watch(self, model):
+        self.tiles = model.tiles
+        self.consumed = model.result.consumed
+
+    def sample(self, channel, phases, bits):
+        super().sample(channel, phases, bits)
+        tile = self.tiles[channel]
+        if tile.starting:
+            self.ends[channel] = 0
+
+        # Run a second carrier NCO on the same words with bit 1 of the rate flipped. It takes the phase at a
+        # start and the frequency and rate at a load, as the tile does.
+        loads = [words for t, cycle, sample, words in self.consumed[self.loads_seen[channel]:] if t == channel]
+        self.loads_seen[channel] = len(self.consumed)
+        if tile.starting:
+            self.flipped[channel] = [tile.phase, tile.freq, 0]
+        flipped = self.flipped[channel]
+        if loads:
+            flipped[1:] = [loads[-1][0] << 32, m.sext(loads[-1][1] ^ 2, 32)]
+        if flipped[0] >> 26 != tile.phase >> 26:
+            self.rate_bit[channel] += 1
+        flipped[0] = (flipped[0] + (flipped[1] >> 32)) & m.M32
+        flipped[1] = (flipped[1] + flipped[2]) & m.M64
+
+    def rollover(self, channel, at_start, indices):
+        super().rollover(channel, at_start, indices)
+        self.ends[channel] += 1
+        if self.ends[channel] == 2:
+            codes = self.tiles[channel].secondary_codes()
+            for g, index in enumerate(indices):
+                after = m.secondary_index_step(index, g)
+                self.second_ends.append((channel, g, secondary_chip(codes[g], index, g)
+                                         != secondary_chip(codes[g], after, g)))
+
+
+def secondary_chip(code, index, g):
+    return (code >> index) & 1 if index < m.SECONDARY_LENGTH[g] else 0
+
+
 # Case
+
+def phase_track(frequency, rate, count):
+    """Carrier phase of each sample from a start at phase 0, unwrapped, as the NCO steps it."""
+    phase = 0
+    accumulated = frequency << 32
+    track = []
+    for _ in range(count):
+        track.append(phase)
+        phase += m.sext(accumulated >> 32, 32)
+        accumulated = (accumulated + m.sext(rate, 32)) & m.M64
+    return track
+
 
 def valid_pattern(length, rng):
     valid = [0] * length
@@ -259,6 +337,7 @@ class Case:
         all_satellites = satellites(residual_scale)
         self.satellites = {t: all_satellites[t] for t in channels}
         self.placements = PLACEMENTS.get(name, {})
+        self.turns = TURNS.get(name, {})
         self.coverage = None
         self.enable = 0
 
@@ -436,6 +515,44 @@ class Case:
             config.values = config.satellite.start_values(end_sample if config.sample is None else config.sample)
         for words in self.slots.values():
             words.values = words.satellite.model_words(end_sample if words.sample is None else words.sample)
+        for t, step in self.turns.items():
+            self.turn_carrier(first, t, step)
+
+    def turn_carrier(self, first, channel, step):
+        """Set a channel's start phase and first carrier words so that its phase turns at a table boundary."""
+        starts = [(cycle, sample) for t, cycle, sample, tag in first.starts if t == channel]
+        if not starts:
+            raise m.Refused(f"channel {channel} never starts, so its carrier cannot turn")
+        cycle, sample = starts[0]
+        config = next(c for c in self.configs.values() if c.channel == channel and c.sample == sample)
+        words = [w for w in self.slots.values() if w.channel == channel and w.sample == sample]
+        if not words:
+            raise m.Refused(f"channel {channel} starts at cycle {cycle} without loading model words")
+        length = next(b[2] for b in first.boundaries if b[0] > cycle)
+
+        # find the phase offset below a boundary at which bit 1 of the rate decides the most samples
+        frequency = -step & m.M32
+        track = phase_track(frequency, TURN_RATE, length)
+        flipped = phase_track(frequency, TURN_RATE ^ 2, length)
+        events = collections.Counter()
+        for a, b in zip(track, flipped):
+            if a != b:
+                events[min(a, b) + 1] += 1
+                events[max(a, b) + 1] -= 1
+        decided, best, offset = 0, 0, None
+        for x in sorted(events):
+            decided += events[x]
+            if decided > best:
+                best, offset = decided, x
+        if offset is None:
+            raise m.Refused(f"bit 1 of the carrier rate decides no table index of channel {channel}")
+
+        # keep the start phase within half a table step of the satellite's
+        boundary = round(config.values[m.CARR_PHASE] / 2 ** 26) << 26
+        config.values[m.CARR_PHASE] = (boundary - offset) & m.M32
+        words[0].values[:2] = [frequency, TURN_RATE]
+        print(f"  channel {channel}: carrier turns after {track.index(min(track))} samples, where bit 1 of "
+              f"the rate decides {best} table indices")
 
     def windows(self, reference):
         """Boundaries that fall inside the uncertainty window of a traffic operation."""
@@ -474,9 +591,9 @@ class Case:
 
         # first pass: boundaries, starts and slot use
         first = self.first_pass()
-        self.fill(first)
         print(f"  first pass: {len(first.boundaries)} boundaries, {len(first.starts)} starts, "
               f"{len(first.consumed)} model loads")
+        self.fill(first)
 
         # signal
         stim = self.words(self.samples())
@@ -515,8 +632,10 @@ class Case:
                                         f"the boundary at cycle {b[0]}")
 
         # full model
-        self.coverage = m.Coverage()
-        nominal = m.Model(m.NOMINAL, signal=True, coverage=self.coverage).run(stim, self.ops)
+        self.coverage = CaseCoverage()
+        model = m.Model(m.NOMINAL, signal=True, coverage=self.coverage)
+        self.coverage.watch(model)
+        nominal = model.run(stim, self.ops)
         dropped = sum(r["dropped"] for r in nominal.records)
         if dropped:
             other = m.Model(m.NOMINAL, unwrap_on_drop=False, signal=True).run(stim, self.ops)
@@ -586,8 +705,12 @@ class Case:
                          for channel, at_start, indices in self.coverage.rollovers if channel == t]
             phases = " ".join(f"{name} {''.join(str(sp) for sp in sorted({p[k] for p in self.coverage.phases[t]}))}"
                               for k, name in enumerate("EPLN"))
+            changes = [CODES[g] for channel, g, changed in self.coverage.second_ends if channel == t and changed]
+            extra = f"; chip changes at the second code end in {' '.join(changes)}" if changes else ""
+            if self.coverage.rate_bit[t]:
+                extra += f"; rate bit 1 decides {self.coverage.rate_bit[t]} table indices"
             print(f"  channel {t}: phases {phases}; " + ("rollover " + ", ".join(rollovers) if rollovers
-                                                        else "no rollover"))
+                                                        else "no rollover") + extra)
 
     def write_files(self, stim, result, folder):
         path = os.path.join(folder, self.name)
@@ -1068,6 +1191,8 @@ CORRELATORS = ["full-band early", "full-band prompt", "full-band late", "full-ba
                "E5b pilot early", "E5b pilot prompt", "E5b pilot late", "E5b data prompt"]
 # early, prompt, late or noise phase of each correlator
 CORRELATOR_PHASE = [0, 1, 2, 3, 0, 1, 2, 1, 0, 1, 2, 1]
+# samples of one channel whose table index bit 1 of the carrier rate word must decide
+RATE_BIT_SAMPLES = 16
 
 
 class Account:
@@ -1078,9 +1203,17 @@ class Account:
         self.steps = [[[0, 0] for _ in CODES] for _ in range(m.NUM_TILES)]
         self.phases = [[set() for _ in CORRELATORS] for _ in range(m.NUM_TILES)]
         self.entries = [[set() for _ in range(4)] for _ in range(m.NUM_TILES)]
+        self.rate_bit = (0, None, None)
+        self.second_ends = [[] for _ in CODES]
 
     def add(self, name, coverage):
         self.runs.append(name)
+        for t, count in enumerate(coverage.rate_bit):
+            if count > self.rate_bit[0]:
+                self.rate_bit = (count, name, t)
+        for t, g, changed in coverage.second_ends:
+            if changed:
+                self.second_ends[g].append((name, t))
         for t, at_start, indices in coverage.rollovers:
             self.rollovers[t][at_start] += 1
             for g, index in enumerate(indices):
@@ -1117,6 +1250,12 @@ class Account:
                 if len(self.entries[t][k]) < 128:
                     gaps.append(f"channel {t}: {CORRELATORS[k]} meets {len(self.entries[t][k])} of 128 "
                                 f"eight-phase table entries")
+        for g, code in enumerate(CODES):
+            if not self.second_ends[g]:
+                gaps.append(f"no second code end after a start at which the {code} secondary chip changes")
+        if self.rate_bit[0] < RATE_BIT_SAMPLES:
+            gaps.append(f"bit 1 of the carrier rate word decides {self.rate_bit[0]} table indices of a channel "
+                        f"at most, fewer than {RATE_BIT_SAMPLES}")
         return gaps
 
     def report(self):
@@ -1132,6 +1271,12 @@ class Account:
                   f"{steps[0]:13}  {steps[1]:14}  {phases:6}  {entries:13}")
         print("  (rollovers mid-run + on the start sample; codes E5a-I/E5a-Q/E5b-I/E5b-Q; "
               "fewest phases and entries over the correlators)")
+        for g, code in enumerate(CODES):
+            where = ", ".join(f"{name} channel {t}" for name, t in self.second_ends[g])
+            print(f"  {code} chip change at a second code end after a start: {where or 'none'}")
+        count, name, t = self.rate_bit
+        print(f"  carrier rate bit 1 decides at most {count} table indices of a channel"
+              + (f", in {name} channel {t}" if count else ""))
 
 
 BUILDERS = [case_workload, case_two_channel, case_idle, case_ticks, case_backpressure, case_underrun,

@@ -237,10 +237,12 @@ def test_refusals():
 
 # Coverage account
 
-def coverage_gaps(mc, placement=None):
-    case = mc.Case("coverage", 6000, 5, channels=(0,))
+def coverage_gaps(mc, placement=None, turn=None, length=6000):
+    case = mc.Case("coverage", length, 5, channels=(0,))
     if placement is not None:
         case.placements = {0: placement}
+    if turn is not None:
+        case.turns = {0: turn}
     mc.standard_setup(case, (0,), 4, 1400)
     case.mark(case.next_valid(300))
     case.build()
@@ -266,6 +268,27 @@ def test_coverage():
         assert f"channel 0: no {code} wrap on the start sample" not in gaps, f"no {code} wrap at the start"
     assert "channel 0: no E5a-I step below its last index on the start sample" in gaps
     print("  start on the last chip: every secondary code wraps on the start sample")
+
+    # neither a second code end nor a carrier that turns at a table boundary in a plain run
+    gaps = coverage_gaps(mc)
+    second_end_gaps = [f"no second code end after a start at which the {code} secondary chip changes"
+                       for code in mc.CODES]
+    rate_gap = f"bit 1 of the carrier rate word decides 0 table indices of a channel at most, fewer than " \
+               f"{mc.RATE_BIT_SAMPLES}"
+    for gap in second_end_gaps + [rate_gap]:
+        assert gap in gaps, f"the account misses the gap '{gap}'"
+    print("  plain run: no second code end, and bit 1 of the carrier rate decides no table index")
+
+    # a carrier that turns just below a table boundary
+    gaps = coverage_gaps(mc, turn=250)
+    assert not [gap for gap in gaps if gap.startswith("bit 1 of the carrier rate")], "the turn leaves a gap"
+    print("  carrier at rest for the first epoch: bit 1 of the rate decides enough table indices")
+
+    # a replica fast enough to pass two code ends, with every secondary chip changing at the second
+    gaps = coverage_gaps(mc, mc.Placement(mc.TAG, 10, 53, drift=mc.TWO_CODE_ENDS), length=25000)
+    for gap in second_end_gaps:
+        assert gap not in gaps, f"two code ends leave the gap '{gap}'"
+    print("  fast replica: every secondary chip changes at the second code end")
 
 
 def main():

@@ -83,24 +83,19 @@ Dispositions
        design that is faster. The mutant is a correct implementation of the
        specification, so no bound was added.
    * - tile 1
-     - Not killed. Where bit 1 of the rate word is clear, the frequency gains
-       2 more per sample, which moves the carrier phase by about one unit
-       (2^-32 cycle) over an epoch and the table index almost never. A rate
-       word that keeps the frequency just below a carry, such as 0x55555555,
-       changes the index of about nine samples per epoch (by the
-       specification's formulas) and would kill it. The cases come from the
-       model's generator, which makes no such word.
+     - Killed by ``regmap`` once the cases were widened (below). Where bit 1
+       of the rate word is clear, the frequency gains 2 more per sample,
+       which moves the table index only where the carrier phase turns
+       slowly, so the new case starts a channel with its carrier at rest.
    * - tile 20
      - Equivalent while ``test_mode`` and ``scan_en`` are low.
        ``register_write`` is read only at edges of the register gate, which
        opens only where ``bus_sel & bus_we`` is 1.
    * - tile 91
-     - Not killed. The E5a-I secondary index falls back to its start index
-       i0 in every cycle without a code end, so from the second end of the
-       primary code after the start on, the channel uses secondary chip
-       i0 + 1 where i0 + 2 is due. A case in which a channel passes two code
-       ends from its start on, with those two chips different, would kill
-       it. Since the mutant survived every run, no case has one.
+     - Killed by ``ticks`` once the cases were widened (below). The E5a-I
+       secondary index falls back to its start index in every cycle without
+       a code end, so from the second code end after the start the channel
+       uses the wrong secondary chip where the chips differ.
    * - tile 102
      - Equivalent from reset, as top 0. Every reader of ``bus_we`` is gated
        by ``bus_sel``, which is reset and loaded with it.
@@ -138,13 +133,79 @@ Figures
 
 The figures do not move. The one survivor that a check now kills is killed
 by the probe, which sign-off does not run, and the others are equivalent or
-need cases that the generator does not make.
+needed cases that the generator did not yet make (below).
 
 Not done
 --------
 
-* Survivors tile 1 and tile 91 need new cases from the model's generator.
 * Survivor top 100 stays, for the reason above.
 * The probe ran on the tile's final netlist and the top's placed netlist,
   the only top netlist in the build at the time, and all ten runs passed.
   Sign-off's gate-level check was not run.
+
+Cases for tile 1 and tile 91
+----------------------------
+
+The model's generator now makes both conditions, and its coverage account
+fails if either goes missing (Hollandite-OLT verification, Reference model and
+cases). Only ``ticks`` and ``regmap`` changed. The ``workload``,
+``two_channel`` and ``idle`` cases are as before, so the activity behind the
+power figures stays the same.
+
+Tile 1 needs the carrier phase close to a table boundary while bit 1 of the
+rate word moves it. A second carrier NCO with that bit flipped, run beside
+every tile on the old cases, changed the table index of no sample in any run.
+At a Doppler of a few kilohertz the phase passes a boundary in one sample, and
+even a rate word of 0x55555555, whose bit 1 then moves the phase by about one
+unit every three samples, changes an index in roughly one epoch in 200. In
+``regmap`` channel 3 therefore starts with its carrier at rest, on a frequency
+word of -250 phase units per sample and a rate word of 0x55555555. The phase
+turns after 751 samples, and the start phase puts the turn just below a table
+boundary, where bit 1 of the rate decides 78 table indices. The mutant fails
+in the channel's first record::
+
+    BENCH FAIL dump word 26 (record 1, word 0): got last 0 data 0x30000be6, expected last 0 data 0x30000b85
+
+Tile 91 needs a channel that passes two code ends after its start. At a code
+rate of 1/6 chip per sample that takes over 61,000 samples, and a run holds
+about 13,000. In ``ticks`` the code model of channel 0 now runs the replica at
+0.98 chips per sample from the last chip of period 53. The channel passes its
+first code end on the start sample and its second about 10,440 samples later,
+in epoch 8. From period 54 to 55 the chip changes in all four secondary codes,
+so the mutant's E5a-I chip is wrong from the second code end on::
+
+    BENCH FAIL dump word 546 (record 21, word 0): got last 0 data 0x0ffffafb, expected last 0 data 0x0ffffcbb
+
+The mutation check of the tile was run again with the same draw. Tile 1 is
+caught by ``regmap`` and tile 91 by ``ticks``. The top's check was run again
+as well and its figures did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - before
+     - after
+   * - top
+     - all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - top
+     - control
+     - 19 of 20 (95%)
+     - 19 of 20 (95%)
+   * - tile
+     - all
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - tile
+     - control
+     - 17 of 20 (85%)
+     - 18 of 20 (90%)
+
+The model tests, the comparison of the committed cases with a fresh
+generation, all ten runs in both simulators, and sign-off's lock, design,
+bench and coverage checks at both levels passed with the new cases. Tile 20,
+tile 102 and tile 107 still survive, for the reasons above, and so do top 0,
+top 21 and top 100. Sign-off's gate-level check was not run.
