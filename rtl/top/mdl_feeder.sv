@@ -72,11 +72,15 @@ module mdl_feeder #(
   logic [63:0]                    code_word;
 
   // Register the gate enable
+  // The gate opens only for the feeder's own work. Every condition that
+  // starts it is a level that holds until it is served, so the enable may
+  // come a cycle late. The loaded flags see one-cycle shadow_taken pulses,
+  // so they run on the ungated clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_enable_q <= 1'b0;
     end else begin
-      gate_enable_q <= (|chan_enable) | (|loaded_q) | mem_req | (state_q != IDLE);
+      gate_enable_q <= any_wanted | mem_req | (state_q != IDLE);
     end
   end
 
@@ -181,16 +185,27 @@ module mdl_feeder #(
     end
   end
 
-  // Advance the read pointer and mark the shadow loaded. A clear enable
-  // discards the loaded words, so a channel never starts on stale ones.
+  // Advance the read pointer
   always_ff @(posedge clk_feed or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer_q <= '0;
-      loaded_q <= '0;
     end else begin
       for (int c = 0; c < NUM_TILES; c++) begin
         if (state_q == FEED_FINISH && channel_q == 3'(c)) begin
           read_pointer_q[c] <= read_pointer_q[c] + 6'd1;
+        end
+      end
+    end
+  end
+
+  // Mark the shadow loaded. A clear enable discards the loaded words, so a
+  // channel never starts on stale ones.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded_q <= '0;
+    end else begin
+      for (int c = 0; c < NUM_TILES; c++) begin
+        if (state_q == FEED_FINISH && channel_q == 3'(c)) begin
           loaded_q[c] <= chan_enable[c];
         end else begin
           loaded_q[c] <= loaded_q[c] & chan_enable[c] & ~shadow_taken[c];
