@@ -106,7 +106,7 @@ $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(TOP_DIR)/3_4_place.odb flow/top/c
 
 # Tile antenna diodes, global route, repair, fill and detailed route
 # The antenna margin keeps repaired nets 10% under the kit's ratios.
-TOP_ROUTE_ENV = HOLD_MARGIN=0.1 ANTENNA_MARGIN=10 $(TOP_REPAIR_MARGINS)
+TOP_ROUTE_ENV = HOLD_MARGIN=0.1 ANTENNA_MARGIN=10 $(TOP_REPAIR_MARGINS) ECO_ROUNDS=3 ECO_HOLD_TARGET=0.05
 
 route-top: $(TOP_DIR)/5_route.odb
 
@@ -114,7 +114,9 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb flow/top/r
 	$(TOP_ENV) $(TOP_ROUTE_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/logs/5_route.log
 
 # Timing ECO on the routed database: repair on the extracted wires, and route
-# the nets that changed
+# the nets that changed. Rounds go on while the hold slack stays under 0.05
+# ns: one round left the dump ring's SRAM data inputs at +0.006 ns, since
+# its new routes changed their delays after the repair.
 eco-top: $(TOP_DIR)/5_4_eco.odb
 
 $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_4_eco.spef &: $(TOP_DIR)/5_route.odb flow/top/eco.tcl flow/top/corners.tcl $(TOP_FLOW_COMMON) $(TILE_LIBS)
