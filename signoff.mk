@@ -54,13 +54,44 @@ for mode in $(HANDOFF_MODES); do \
 done
 endef
 
+# Timing views for the hand-off, on sign-off's parasitics of each corner
+# The views that the top's layout reads are timed on the layout's own
+# extraction, which sign-off's extraction exceeds by about a tenth in load at
+# the slow corner, so the views that the chip reads are written again from
+# sign-off's parasitics, each in a session of its own. The top's views take
+# the tile's hand-off views.
+TILE_HANDOFF_VIEWS := $(TILE_DIR)/views_signoff
+TOP_HANDOFF_VIEWS := $(TOP_DIR)/views_signoff
+TILE_HANDOFF_LIBS := $(foreach corner,$(TILE_CORNERS),$(TILE_HANDOFF_VIEWS)/olt_tile_$(corner).lib)
+TOP_HANDOFF_LIBS := $(foreach corner,$(TILE_CORNERS),$(TOP_HANDOFF_VIEWS)/olt_top_$(corner).lib)
+TOP_HANDOFF_MACRO_LIBS_slow := $(SRAM_SLOW_LIBS) $(TILE_HANDOFF_VIEWS)/olt_tile_slow.lib
+TOP_HANDOFF_MACRO_LIBS_fast := $(SRAM_FAST_LIBS) $(TILE_HANDOFF_VIEWS)/olt_tile_fast.lib
+TOP_HANDOFF_MACRO_LIBS_typ := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib) \
+	$(TILE_HANDOFF_VIEWS)/olt_tile_typ.lib
+
+handoff-views: $(TILE_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS)
+
+$(TILE_HANDOFF_VIEWS)/olt_tile_%.lib: $(TILE_FINAL)/olt_tile.odb flow/tile/timing_model.tcl
+	@mkdir -p $(@D)
+	$(TILE_ENV) SDC_DRIVERS=0 VIEW_CORNER=$* VIEW_LIB=$(TILE_CORNER_LIB_$*) VIEW_SOURCE=$< VIEW_FILE=$@ \
+	VIEW_SPEF=$(TILE_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef \
+	$(PNR) flow/tile/timing_model.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
+$(TOP_HANDOFF_VIEWS)/olt_top_%.lib: $(TOP_FINAL)/olt_top.odb flow/top/timing_model.tcl $(TILE_HANDOFF_VIEWS)/olt_tile_%.lib
+	@mkdir -p $(@D)
+	$(TOP_ENV) SDC_DRIVERS=0 VIEW_CORNER=$* VIEW_LIB=$(TILE_CORNER_LIB_$*) VIEW_MACRO_LIBS="$(TOP_HANDOFF_MACRO_LIBS_$*)" \
+	VIEW_SOURCE=$< VIEW_FILE=$@ VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$*).spef \
+	$(PNR) flow/top/timing_model.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
 # Collect the views of both levels, then check every one. A view that can't be
 # made is left out, so that the check lists every one that is missing.
 handoff: finish-tile views-tile finish-top
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 	rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/*.part
-	cp $(TILE_FINAL)/olt_tile.gds $(TILE_FINAL)/olt_tile.v $(TILE_LEF) $(TILE_LIBS) $(HANDOFF_DIR)/
-	cp $(TOP_FINAL)/olt_top.gds $(TOP_FINAL)/olt_top.v $(TOP_VIEWS)/olt_top.lef $(TOP_VIEW_LIBS) $(HANDOFF_DIR)/
+	-$(MAKE) --no-print-directory -k handoff-views
+	cp $(TILE_FINAL)/olt_tile.gds $(TILE_FINAL)/olt_tile.v $(TILE_LEF) $(HANDOFF_DIR)/
+	cp $(TOP_FINAL)/olt_top.gds $(TOP_FINAL)/olt_top.v $(TOP_VIEWS)/olt_top.lef $(HANDOFF_DIR)/
+	@for view in $(TILE_HANDOFF_LIBS) $(TOP_HANDOFF_LIBS); do test -f $$view && cp $$view $(HANDOFF_DIR)/ || true; done
 	@$(call handoff_spef,olt_tile,$(TILE_SIGNOFF))
 	@$(call handoff_spef,olt_top,$(TOP_SIGNOFF))
 	@$(call handoff_sdc,olt_tile,$(SLOW_LIB),$(TILE_SDC),$(TILE_SIGNOFF))
@@ -91,14 +122,14 @@ VIEW_CHECK_TOLERANCE := 0.010
 VIEW_CHECK_LIBS_slow := $(SLOW_LIB) $(SRAM_SLOW_LIBS)
 VIEW_CHECK_LIBS_fast := $(FAST_LIB) $(SRAM_FAST_LIBS)
 
-view-check:
+view-check: handoff-views
 	@mkdir -p $(VIEW_CHECK_DIR)
 	$(PYTHON) scripts/view_check.py --command "$(MEASURE_PNR)" --script scripts/view_check.tcl \
-		$(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner)=$(TOP_VIEWS)/olt_top_$(corner).lib \
+		$(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner)=$(TOP_HANDOFF_VIEWS)/olt_top_$(corner).lib \
 		--libs $(corner)="$(VIEW_CHECK_LIBS_$(corner))" \
 		--spef $(corner)=$(TILE_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef,$(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef) \
 		--tile-netlist $(TILE_FINAL)/olt_tile.v --top-netlist $(TOP_FINAL)/olt_top.v --sdc $(TOP_SDC) \
 		$(foreach arc,$(VIEW_CHECK_INPUTS),--input '$(arc)') $(foreach arc,$(VIEW_CHECK_OUTPUTS),--output '$(arc)') \
 		--slew $(VIEW_CHECK_SLEW) --load $(VIEW_CHECK_LOAD) --derate "$(VIEW_CHECK_DERATE)" --tolerance $(VIEW_CHECK_TOLERANCE) --work $(VIEW_CHECK_DIR)
 
-.PHONY: signoff handoff view-check
+.PHONY: signoff handoff handoff-views view-check

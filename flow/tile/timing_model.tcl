@@ -21,9 +21,11 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Time the functional mode, on extracted wires with the tree propagated once
 # the tile is routed, else on wires estimated from the placement with ideal
-# clocks
+# clocks. The hand-off views take sign-off's parasitics of their corner.
 read_constraints $routed
-if {$routed} {
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
   extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
