@@ -63,14 +63,20 @@ foreach exception $exceptions {
     }
   }
   set endpoints {}
+  set starts {}
   foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     dict set endpoints [get_full_name [$path pin]] 1
+    set start_pin [$path startpoint]
+    set start_name [expr {[$start_pin instance] eq "NULL" ? [get_full_name $start_pin] : [get_full_name [$start_pin instance]]}]
+    regsub {\$.*|\[.*} $start_name {} start
+    dict incr starts $start
   }
   set count [dict size $endpoints]
   incr total $count
   set text [format "%2d %s %s: %d endpoints" $index $command [join $shown " "] $count]
   puts "exceptions: $text"
   puts $report $text
+  puts $report "    worst paths start at: [lsort [dict keys $starts]]"
   foreach endpoint [lrange [lsort [dict keys $endpoints]] 0 9] {
     puts $report "    $endpoint"
   }
