@@ -299,11 +299,13 @@ north strip. Those gaps are the only way up and down past the column, so they
 take no cells, and global routing keeps 85% of Metal2 and 90% of Metal4 in
 them, against 35% and 85% elsewhere.
 
-Each SRAM keeps a 2 um halo on its pin edge only. The rows keep 1 um clear
-above and below every macro, so that no rail runs onto a macro's Metal1
-obstruction, and 4 um clear beside it, because the SRAMs' n-wells and buried
-n-layer reach their sides and the kit asks for up to 3.2 um of p-well between
-those and a cell's n-well.
+Each SRAM keeps a 2.5 um halo on its pin edge only. The rows keep 2.5 um
+clear above and below every macro and 4 um clear beside it. An SRAM's n-well
+reaches 0.22 um past its edge and a flipped row's n-well 0.39 um below the
+row, and the kit asks for 1.8 um of p-well between two n-wells (NW.b1) and up
+to 3.2 um beside the SRAMs' buried n-layer. A row 2.18 um above a flipped
+SRAM left 1.56 um and failed sign-off's DRC once (run "Layout and sign-off of
+the derived floorplan").
 
 The SRAM column's height from the notch to the north edge, less the SRAMs and
 their back-to-back gaps, is shared equally by the four pin channels. The

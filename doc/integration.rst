@@ -1,98 +1,419 @@
-Integration notes
-=================
+Hollandite-OLT integration
+==========================
 
 Hollandite-OLT is delivered as one hard block, ``olt_top``, with its five
-tracking tiles and six SRAMs inside. This note tells you what the block needs
-from the chip around it. Ports and registers are in the interface document
-(Hollandite-OLT interface), and the function in the specification
-(Hollandite-OLT specification).
+tracking tiles (``olt_tile``) and six SRAMs inside. It runs from one supply
+(``VDD``, ``VSS``) at 1.2 V, on two clocks, and connects to the chip through
+a sample port from the front-end decimator, an epoch tick, a register port
+for the host, a dump stream to the SoC's DMA and the scan ports. This guide
+tells you how to place the block, feed it and time it. The ports and
+registers are in the interface document (Hollandite-OLT interface), and the
+function in the specification (Hollandite-OLT specification).
+
+Figures that come from the layout are those of the final layout and its
+sign-off, the release run (run 16, commit 15e13c7).
+
+Placement
+---------
+
+The block is L-shaped. Its bounding box is 2,843.04 x 2,033.64 um, and a
+notch of 1,137.12 x 914.76 um is cut from its southwest corner for the
+front-end decimator. The die of the block is the L itself, so its rows, pins
+and grid lie inside the L, and the sample pins sit on the notch's inner edges.
+The corners of the L, in um from the bounding box's lower left, are
+(0, 914.76), (0, 2,033.64), (2,843.04, 2,033.64), (2,843.04, 0),
+(1,137.12, 0) and (1,137.12, 914.76).
+
+Place the block in orientation N, in which it was laid out and signed off.
+Any other orientation moves the notch, the pin edges and the ends of the
+supply stripes, and the chip's floorplan and supply must then follow them.
+
+The block's rows keep one row height (3.78 um) from its horizontal edges and
+ten sites (4.80 um) from its vertical ones, so no rail of the block lies on
+its edge. The block routes its signals on Metal1 to Metal5 and its grid on
+Metal5, TopMetal1 and TopMetal2. The abstract blocks Metal1 to TopMetal2 over
+the L, as two rectangles, so the chip can route nothing over the block and
+the notch stays free for the decimator.
+
+Supply
+------
+
+The block's supply pins are horizontal TopMetal2 stripes, 6 um wide, VDD and
+VSS alternating every 37.8 um, 27 of each net. In the east arm, below the
+notch's top edge, they run from x = 1,139.12 um (the notch's inner edge) to
+x = 2,838.24 um. Above it they run the full width, from x = 4.80 um to
+x = 2,838.24 um.
+
+Feed every stripe at both ends: at the east edge, and at the west edge or,
+in the east arm, at the notch's inner edge. Sign-off's drop analysis took the
+current in at these ends, 3 um inside each, and the drop figures below hold
+only for a supply fed that way.
+
+.. list-table:: Supply of the block (run 16)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power in the workload, typical corner (sign-off's figure)
+     - 37.66 mW
+   * - current at 1.20 V
+     - 31.4 mA
+   * - static drop inside each tile, worst rail
+     - 0.018% (0.214 mV)
+   * - static drop in the top, worst rail
+     - 0.092% (1.11 mV)
+   * - drop allowed per rail: the top, each tile, the whole block
+     - 1.5%, 1.5%, 3%
+
+The block takes the whole 3% per rail that the requirements allow: 1.5% in the
+top, from its TopMetal2 pins to every cell and macro pin, and 1.5% inside each
+tile, from its Metal4 stripes. The requirements' 3% is therefore met only if
+the chip's grid adds no drop of its own up to the stripe ends. Any drop there
+comes on top, and the chip's own supply budget must cover it.
+
+Pins
+----
+
+Horizontal edges carry their pins on Metal2 and vertical edges on Metal3.
+Positions are in um from the bounding box's lower left (run 16), and the
+abstract gives the exact place of each pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - place
+   * - notch, east-facing inner edge
+     - ``smp_i``, ``smp_q``, ``smp_valid``
+     - Metal3
+     - x = 1,137.12, y = 871 to 905, 10 to 44 um below the inner corner
+   * - notch, north-facing inner edge
+     - ``clk_core``, ``rst_core_n``
+     - Metal2
+     - y = 914.76, 10.08 and 26.88 um west of the inner corner
+   * - east
+     - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``epoch_tick``
+     - Metal3
+     - x = 2,843.04, y = 981 to 1,068
+   * - north
+     - ``dump_data``, ``dump_valid``, ``dump_last``, ``dump_ready``
+     - Metal2
+     - y = 2,033.64, x = 248 to 727
+   * - west
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - Metal3
+     - x = 0, y = 925 to 988
+
+Clocks
+------
+
+``clk_core`` clocks the tiles, the SRAMs and all core logic. ``clk_reg``
+clocks the register port's front end only and is asynchronous to the core.
+The latency below is the clock tree's delay from the block's clock port to
+the mean of its port registers, as sign-off measured it on the final layout.
+The port budgets count from that arrival.
+
+.. list-table:: Clocks (run 16)
+   :header-rows: 1
+
+   * - clock
+     - function
+     - scan shift
+     - uncertainty, setup and hold
+     - latency slow
+     - latency typical
+     - latency fast
+   * - ``clk_core``
+     - 140 MHz (7.142 ns)
+     - 25 MHz
+     - 0.215 ns, 0.05 ns
+     - 2.21 ns
+     - 1.41 ns
+     - 0.96 ns
+   * - ``clk_reg``
+     - 50 MHz (20 ns)
+     - 25 MHz
+     - 0.6 ns, 0.05 ns
+     - 0.87 ns
+     - 0.54 ns
+     - 0.35 ns
+
+The clock reaches the registers of the top within 0.35 ns of each other at
+the slow corner, and the tiles' clock pins, whose own trees add 1.38 ns,
+that much earlier.
+
+Port budgets
+------------
+
+Every input is taken into a register at its pin and every output comes from
+one, except ``dump_ready``, which loads the dump port's output register
+directly. The budgets below are the time that the chip outside the block may
+use. They count from the mean clock arrival at the block's port registers,
+with a ``sg13g2_buf_4`` driving each input and 20 fF on each output. An input
+must arrive within its budget after the clock edge and hold until the edge
+itself. An output leaves its budget to the chip before the next edge and
+may change right after the edge.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - mode
+     - budget outside the block
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - ``clk_core``
+     - function
+     - input 2.5 ns
+   * - ``epoch_tick``
+     - ``clk_core``
+     - function
+     - input 3.6 ns
+   * - ``dump_ready``
+     - ``clk_core``
+     - function
+     - input 3.2 ns
+   * - ``dump_data``, ``dump_valid``, ``dump_last``
+     - ``clk_core``
+     - function
+     - output 3.2 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - function
+     - input 9 ns
+   * - ``reg_rdata``, ``reg_ack``
+     - ``clk_reg``
+     - function
+     - output 9 ns
+   * - ``rst_core_n``, ``rst_reg_n``
+     - their domain's clock
+     - function
+     - none, asserted asynchronously and released through the block's
+       synchronizers
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - their chain's clock
+     - function
+     - 40% of the period, in and out
+   * - every port
+     - its clock
+     - scan shift
+     - 40% of the 40 ns period (16 ns), in and out
+
+The views give what the block asks at its pins, counted from the clock edge
+at its clock port. The table gives one port of each group at the corner that
+binds it, for an input transition of 0.1 ns and 20 fF on each output, with
+the clock-to-output delays derated by 5% as described under Views.
+
+.. list-table:: Timing at the pins from the hand-off views (run 16)
+   :header-rows: 1
+
+   * - port
+     - setup, slow
+     - hold, fast
+     - clock to output, slow (late) and fast (early)
+   * - ``smp_valid``
+     - 0.707 ns
+     - 0.520 ns
+     -
+   * - ``epoch_tick``
+     - -0.875 ns
+     - 0.569 ns
+     -
+   * - ``dump_ready``
+     - 0.357 ns
+     - 0.713 ns
+     -
+   * - ``reg_req``
+     - 0.006 ns
+     - 0.122 ns
+     -
+   * - ``reg_wdata[0]``
+     - 0.130 ns
+     - 0.090 ns
+     -
+   * - ``dump_valid``
+     -
+     -
+     - 3.850 ns, 1.408 ns
+   * - ``dump_data[0]``
+     -
+     -
+     - 3.917 ns, 1.406 ns
+   * - ``reg_ack``
+     -
+     -
+     - 1.508 ns, 0.590 ns
+   * - ``reg_rdata[0]``
+     -
+     -
+     - 1.482 ns, 0.556 ns
+
+Flat timing of the same paths with sign-off's parasitics agrees with the
+derated views within 1 ps at every one of these pins, at both corners (run
+14, in the run record "Timing views against flat timing").
+
+Resets
+------
+
+``rst_core_n`` resets the core, the tiles and the SRAMs' read registers, and
+``rst_reg_n`` resets the register port's front end. Each is active low,
+asserted asynchronously and released through a two-stage synchronizer in its
+own domain, so a reset takes effect at once, with or without a running clock,
+and its release takes effect two edges of its own clock after the port rises.
+Release each reset with its clock running. While ``test_mode`` is high, each
+reset comes straight from its port and bypasses its synchronizer, so
+``test_mode`` must be low whenever a reset is released in operation.
+
+At power-up, assert both resets, run both clocks and release both. The
+sequence verified is the testbench's: both resets fall before the first clock
+edge, while ``test_mode`` is high for the first nanosecond so that they reach
+every flop straight from the ports, stay low for 10 ``clk_reg`` cycles with
+``test_mode`` low, and rise together. After the core's reset ends, the
+core takes no register request for 16 cycles. After the register port's reset
+ends, the port takes no request until it has seen the core idle through its
+refilled synchronizers, at least 4 register cycles.
+
+A reset of one domain leaves the other running. The table sums up the
+outcomes, which the interface document gives in full (Hollandite-OLT
+interface, "Resets of one domain").
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - core alone
+     - Every core register takes its reset value and the dump ring is
+       emptied. The model memories keep their contents. Samples and ticks are
+       ignored and ``dump_valid`` is low while the reset lasts. A register
+       request waits, or is performed again on the reset state if the core
+       had taken it, and the host sees one acknowledge.
+   * - register port alone
+     - ``reg_ack`` is low. A request that the core has not taken is lost
+       without an acknowledge. One that the core has taken is finished with
+       the held address and data, without an acknowledge, and a request held
+       high through the reset is taken as a new one after it.
+
+Scan
+----
+
+Full scan covers every flop of the block in 13 chains. The chains stay within
+one clock domain and no chain ends on a synchronizer's first stage, so the
+tester may drive both clocks from one source in shift. The lengths below were
+traced through the final netlists of run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - flops per chain
+   * - 0 to 9, two per tile (tile t owns chains 2t and 2t + 1)
+     - ``clk_core``
+     - 1,554 (even chains) and 1,555 (odd chains)
+   * - 10 and 11
+     - ``clk_core``, the top
+     - 1,163
+   * - 12
+     - ``clk_reg``, the register port
+     - 98
+
+The block holds 17,969 scan flops. Shift runs at 25 MHz (40 ns) on both
+clocks, so loading the longest chain takes 1,555 cycles, 62.2 us. Hold
+``scan_en`` and ``test_mode`` high to shift. ``test_mode`` also opens every
+clock gate and bypasses the reset synchronizers, and must be low in
+functional operation. The scan ports take 40% of the shift period outside
+the block, in and out. The block comes with no test patterns and no fault
+coverage figure.
+
+Memories
+--------
+
+The six SRAMs are two single-port 256x64 macros
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``), which hold the carrier and code models,
+and four two-port 256x32 macros (``RM_IHPSG13_2P_256x32_c2_bm_bist``), which
+form the dump ring. Every BIST input of every SRAM (``*_BIST_EN``,
+``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, and the BIST
+address, data and mask) is tied low inside the block, and ``A_DLY`` and
+``B_DLY`` are tied high. The SRAMs are not on the scan chains, although the
+registers that take their read data are.
+
+The block provides no memory test. No BIST controller is inside it and no
+BIST pin reaches a port. The host can write and read back the two model
+memories through the register port (the carrier and code model ranges of the
+register map). The four dump-ring memories are reached only through the
+records that they carry.
 
 Views
 -----
 
-After ``make signoff``, whose extraction gives the parasitics, ``make handoff``
-collects both levels' views in ``build/handoff``. None of them is committed.
+``make signoff`` builds both levels and extracts their parasitics, and
+``make handoff`` then collects the views of both levels in ``build/handoff``
+and checks that each is there, is not empty and is what its name says. None
+of them is committed. The corners are slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C). The SRAMs' fast views are at -55 C, as the
+kit has them.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - tile (``olt_tile``)
-     - top (``olt_top``)
-   * - GDS
-     - ``olt_tile.gds``
-     - ``olt_top.gds``
-   * - LEF
-     - ``olt_tile.lef``
-     - ``olt_top.lef``
-   * - Liberty, slow, typical and fast
-     - ``olt_tile_{slow,typ,fast}.lib``
-     - ``olt_top_{slow,typ,fast}.lib``
+     - files
+     - how it is made
+   * - layout
+     - ``olt_top.gds``, ``olt_tile.gds``
+     - merged from the final layout with the kit's cells, the SRAMs' GDS and,
+       for the top, the tile's GDS
+   * - abstract
+     - ``olt_top.lef``, ``olt_tile.lef``
+     - written by the layout tool from the final layout: outline, signal pins,
+       supply stripes, and every used layer blocked over the L (the top) or
+       the tile's outline
+   * - timing, one file a corner
+     - ``olt_top_{slow,typ,fast}.lib``, ``olt_tile_{slow,typ,fast}.lib``
+     - written by the layout tool in one session a corner, with only that
+       corner's cells, SRAMs and tile views loaded, from the routed layout
+       with the clock tree propagated, on sign-off's parasitics of that
+       corner, in the functional mode without driving cells and with
+       ``scan_en`` left free, as in the layout; the top's views take the
+       tile's hand-off views
    * - netlist
-     - ``olt_tile.v``
-     - ``olt_top.v``, and ``olt_top_flat.v`` with the tiles flattened in
-   * - parasitics, per corner
-     - ``olt_tile_CORNER.spef``
-     - ``olt_top_CORNER.spef``
-   * - constraints
-     - ``olt_tile.sdc``
-     - ``olt_top.sdc``
+     - ``olt_top.v``, ``olt_tile.v``
+     - the final netlists of the layout
+   * - flat netlist
+     - ``olt_top_flat.v``
+     - the top's final netlist with the five tiles' netlists flattened in, the
+       whole block as one module
+   * - parasitics, one file a corner
+     - ``olt_top_{slow,typ,fast}.spef``, ``olt_tile_{slow,typ,fast}.spef``
+     - sign-off's extraction of the final layout, with capacitance scaled by
+       1.12 at the slow corner and 0.88 at the fast one
+   * - constraints, one file a mode
+     - ``olt_top_func.sdc``, ``olt_top_shift.sdc``, ``olt_tile_func.sdc``,
+       ``olt_tile_shift.sdc``
+     - the project's constraints read as sign-off reads them, on the final
+       layout with sign-off's slow parasitics, and written out as plain
+       commands. Each file is read back in the same session and must give the
+       same slack at every endpoint.
 
-Clocks and resets
------------------
+Time the block in the chip with its timing view and with the same 5% on-chip
+variation that the block was signed off with, set as
+``set_timing_derate -cell_delay`` (0.95 early, 1.05 late) on the block's
+instance or on the whole design. The views' setup and hold checks already
+hold these derates, but their clock-to-output delays do not. The derates
+alone move the latest output at the slow corner by up to 0.187 ns (run 16).
+Do not derate the checks again.
 
-``clk_core`` runs at 140 MHz and enters on the notch's inner edges beside the
-sample bus. ``clk_reg`` runs at 50 MHz, asynchronously to the core, and enters
-on the east edge beside the register port. Both resets are asynchronous, active
-low, and may be asserted independently; the outcome of each alone is in the
-interface document. In test mode each reset bypasses its synchronizer.
+The constraint files give the port budgets against a register of the block
+whose clock arrival lies nearest the mean, at the slow corner
+(``-reference_pin``), and hold the case analysis of each mode: ``scan_en``
+and ``test_mode`` low in the functional mode and high in shift. They hold no
+reference to another file.
 
-Port timing
------------
-
-Every input is taken into a register at the pin and every output comes from
-one. The budgets below are the time that the chip outside the block may use,
-counted from the mean clock arrival at the block's port registers, with a
-``sg13g2_buf_4`` driving each input and 20 fF on each output.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - budget outside the block
-   * - ``smp_i``, ``smp_q``, ``smp_valid``
-     - clk_core
-     - input 2.5 ns
-   * - ``epoch_tick``
-     - clk_core
-     - input 3.6 ns
-   * - ``dump_data``, ``dump_valid``, ``dump_last``
-     - clk_core
-     - output 3.2 ns
-   * - ``dump_ready``
-     - clk_core
-     - input 3.2 ns
-   * - ``reg_*``
-     - clk_reg
-     - 9 ns in and out
-   * - scan ports
-     - shift clock (25 MHz)
-     - 40% of the period in and out
-
-Power
------
-
-The block's supply pins are its TopMetal2 stripes (``VDD`` and ``VSS``). The
-chip's grid must feed them along their length. The block's own static drop is
-held to 1.5% of the supply, and each tile's to a further 1.5%, so that the
-block stays within the 3% per rail that the requirements allow when the
-chip's grid adds nothing. Idle power is the channel-independent part: clocks
-running, all channels disabled and the register port quiet.
-
-Test
-----
-
-Scan uses ``scan_en`` and ``test_mode`` with the chains listed in the interface
-document. Shift runs at 25 MHz on both clocks. Chains stay within one clock
-domain, so the tester may run the two clocks from one source in shift.
+To time the block's ports flat, read the cell and SRAM views of a corner,
+``olt_tile.v`` and ``olt_top.v``, link ``olt_top``, read ``olt_top_CORNER.spef``
+for the top and ``olt_tile_CORNER.spef`` once for each tile instance
+(``read_spef -path g_tile[t].u_tile``), and then ``olt_top_func.sdc``. This is
+how the project's own flat timing and the view comparison load the block.

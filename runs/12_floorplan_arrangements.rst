@@ -83,7 +83,7 @@ notch got 83.16 um.
        tracks, all within free tracks
 
 .. image:: images/olt_top_place.png
-   :alt: placed top of run 12
+   :alt: placed top of the release run, on the floorplan of run 12
 
 Other tile counts
 -----------------

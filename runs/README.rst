@@ -174,3 +174,124 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      -
      - 10_final_measurements
+   * - 11
+     - c382ed4 RTL, testbench of ba80e54
+     - both levels
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11_mutation_survivors
+   * - 12
+     - 51377f2
+     - top (derived floorplan)
+     - trial global route
+     - +0.426
+     - 0
+     - -0.589 (before repair)
+     - 0
+     -
+     - 266,123
+     - 12_floorplan_arrangements
+   * - 13
+     - 33db299
+     - tile (658.56 x 941.22 um)
+     - SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 362,016
+     - 13_derived_floorplan_signoff
+   * - 13
+     - 51377f2
+     - top, first run
+     - SIGNOFF FAIL (slack, electrical, drc)
+     - -0.034
+     - -0.034
+     - +0.052
+     - 0
+     - 1
+     - 285,740
+     - 13_derived_floorplan_signoff
+   * - 13
+     - 7874c80
+     - top, with the timing ECO
+     - SIGNOFF PASS
+     - +0.440
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 282,847
+     - 13_derived_floorplan_signoff
+   * - 13
+     - 7874c80
+     - block, flat
+     - own measurements (two channels 45.2%, a miss)
+     - +0.440
+     - 0
+     - +0.052
+     -
+     -
+     -
+     - 13_derived_floorplan_signoff
+   * - 14
+     - 2c2fe7a
+     - top views against flat timing
+     - view comparison (36 of 36 pass in run 16)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 14_view_comparison
+   * - 15
+     - 7874c80
+     - top constraints
+     - exceptions listed
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15_exceptions
+   * - 16
+     - 15e13c7
+     - tile, clean checkout
+     - SIGNOFF PASS
+     - +0.423
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 362,016
+     - 16_release_signoff
+   * - 16
+     - 15e13c7
+     - top, clean checkout
+     - SIGNOFF PASS; extra DRC rules pass
+     - +0.493
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 286,274
+     - 16_release_signoff
+   * - 16
+     - 15e13c7
+     - block, flat
+     - own measurements, 5 of 5 pass
+     - +0.494
+     - 0
+     - +0.096
+     -
+     -
+     -
+     - 16_release_signoff

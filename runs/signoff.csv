@@ -35,16 +35,16 @@ olt_top,bench_ready_low_cycles,0
 olt_top,bench_records,30
 olt_top,bench_underrun_mask,0
 olt_top,bench_words,780
-olt_top,cell_area_um2,278353
-olt_top,core_area_um2,7.39666e+06
-olt_top,die_area_um2,7.44312e+06
-olt_top,excepted_endpoints,1124
-olt_top,exceptions,12
-olt_top,hold_slack_ns,0.016105
+olt_top,cell_area_um2,286274
+olt_top,core_area_um2,5.74175e+06
+olt_top,die_area_um2,5.7827e+06
+olt_top,excepted_endpoints,1116
+olt_top,exceptions,8
+olt_top,hold_slack_ns,0.10359
 olt_top,max_delays_ns,7.142
 olt_top,period_ns,7.142
-olt_top,power_mw,39.2772
-olt_top,setup_slack_ns,1.10595
-olt_top,synth_cells,11211
+olt_top,power_mw,37.655
+olt_top,setup_slack_ns,0.492816
+olt_top,synth_cells,11239
 olt_top,timed_endpoints,16146
-olt_top,wire_length_um,1.51398e+06
+olt_top,wire_length_um,1.76806e+06
