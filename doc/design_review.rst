@@ -243,3 +243,82 @@ the other tile counts and the documents.
      - low
      - The placement figures are given again from runs of this arrangement.
      - run "Floorplan arrangements"
+
+Power review
+------------
+
+Release 1.1 lowers full-load power with finer clock gates in the tile (the
+specification's "Clocks, resets and test"). The change was reviewed on the
+same terms before its RTL, with the requirements and the changed
+specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-22
+     - The idle and two-channel targets are shares of full load, and only a
+       tracking tile saves. With a saving f of full load, the two-channel
+       share becomes (R - 0.4 f) / (1 - f), which rises whenever R is above
+       40%. At 44.8% and f = 5% it reaches 45.05%.
+     - medium
+     - The saving is wanted for itself, and the full-load limit is 39.8 mW.
+       All three power figures are measured again on the final layout and
+       both shares are held to their limits in the same run.
+     - ``make measure`` (power), run "Release 1.1 sign-off"
+   * - DR-23
+     - The text let the chip gate's enable be taken from the registers alone.
+       At a boundary that loads a new code word, the tagged step already uses
+       the new word (Q = 0xD5555555, old word 0x2AAAAAAA, new word
+       0x2AAAAAAB), so the chip advances while a carry from the registers
+       says it does not, and the chip state would stay one chip behind.
+     - medium
+     - Every enable is the carry of the adder that computes the new value,
+       after the start, load and clear selection. The RTL takes the chip
+       advance from the fraction adder itself.
+     - assertion ``a_chip_kept`` in every testbench run, and ``make
+       formal-gating``
+   * - DR-24
+     - The text left open where the negation's carry enters. With the term
+       +1 held as the inverted -1 and a carry-in of 1, and the low bits at
+       2047, a carry taken without the carry-in misses the increment of the
+       upper half.
+     - low
+     - The carry is the one out of the low adder with the carry-in
+       included, and the sign is that of the 10-bit value the adder sees.
+     - assertions ``a_high_i_kept`` and ``a_high_q_kept``, and ``make
+       formal-gating``
+   * - DR-25
+     - The pipeline section still said that every gate enable comes from a
+       register one stage ahead, and that the accumulator loop is one 28-bit
+       adder.
+     - low
+     - The section now names the two kinds of enable and the split loops.
+     - this document
+   * - DR-26
+     - The tile's outline is at most 623,000 um2 at 58%, which left 300 um2
+       of cells. Three new gates and 26 enables add about 1,455 um2, unless
+       the hold multiplexers of the gated registers are taken out, which
+       would make a gate that opens without need load a wrong value.
+     - low
+     - The hold multiplexers stay. Synthesis shares the split adders, and
+       the scanned area of the tile fell (335,374 um2 against 335,891 um2),
+       so the outline shrinks by one column of sites. The utilization and
+       the outline goal are measured again.
+     - floorplan of the tile (``2_1_floorplan.log``), the utilization
+       measurement and the ``goals`` check of ``make signoff``
+   * - DR-27
+     - Every gate passes the clock while ``test_mode`` is high, so scan
+       capture never sees a fine gate's enable. An enable stuck at 0 would
+       lose 2,048 at every wrap of the low bits, and no scan pattern could
+       show it.
+     - low
+     - None. The specification has every clock gate pass the clock in test
+       mode, the block has no scan patterns yet (an open item of the release
+       notes), and the testbench catches such a fault in function.
+     - mutants (the tile's draw), and the testbench runs

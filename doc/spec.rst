@@ -563,10 +563,13 @@ accumulators at edge 6, six edges after it stood at the port:
 
 Every tile sees the same stages, so all latch an epoch on the same sample. No
 clock-gate enable or isolation control is driven from a port or a broadcast
-wire. Each comes from a tile register one stage ahead, so the enable's setup to
-the early gated clock costs no broadcast time. The accumulator loop holds only
-the clear multiplexer and the 28-bit adder, with the clear decoded a stage
-earlier. The NCO loops are kept the same way.
+wire. Each unit gate's enable comes from a tile register one stage ahead, so
+its setup to the early gated clock costs no broadcast time. The finer gates
+below the unit gates (see "Clocks, resets and test") take a carry that is
+decoded in the cycle from the unit's own registers. The accumulator loop holds
+the clear multiplexer and the adder of the low 11 bits, with the clear decoded
+a stage earlier, and that adder's carry decides whether the upper 17 bits
+load. The NCO frequencies are split the same way.
 
 Memories
 --------
@@ -610,13 +613,80 @@ between the domains are the register handshake and the two domains' reset
 states.
 
 Clock gates sit at the root of each unit's subtree, so a disabled channel or an
-idle unit stops its whole subtree. A tile has a channel gate over its
-datapath, a gate per correlator group enabled by the valid copy, and a gate on
-its snapshot bank. The tile's registers and control-bus interface hang on a
-branch ahead of the channel gate, with their own gate opened by the tile
-select, because a disabled tile must still answer the host. At least 90% of the
-flops sit behind a gate. Every clock gate passes the clock while ``test_mode``
-or ``scan_en`` is high.
+idle unit stops its whole subtree. Below the unit gates, registers that change
+only on some samples have gates of their own, placed beside their registers.
+The tile's registers and control-bus interface hang on a branch ahead of the
+channel gate, with their own gate opened by the tile select, because a
+disabled tile must still answer the host. At least 90% of the flops sit behind
+a gate. Every clock gate passes the clock while ``test_mode`` or ``scan_en`` is
+high. The tile's gates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - parent
+     - open when
+     - registers
+   * - channel
+     - ``clk_core``
+     - the channel runs or a start tag stands in the input register, and until
+       the pipeline has drained
+     - all below
+   * - carrier, code
+     - channel
+     - valid copy in the input register
+     - NCO phases and fractions, lower frequency halves, table and mixer
+       outputs, subcarrier phases, code bits
+   * - carrier model, code model (one each)
+     - carrier, code
+     - load tag, or the carry out of the frequency's lower half differs from
+       the rate's sign bit
+     - the NCO's rate and the upper half of its frequency
+   * - chip
+     - code
+     - chip advance (the fraction adder's carry, after the start and load
+       selection) or start tag
+     - chip index, primary code registers, secondary indices and current
+       bits, code history
+   * - rotation (one per group)
+     - channel
+     - valid copy one stage later
+     - rotation outputs and sign bits
+   * - accumulation (one per group)
+     - channel
+     - valid copy two stages later
+     - low 11 bits of each accumulator
+   * - accumulator upper half (one per accumulator)
+     - accumulation
+     - clear, or the carry out of the low 11 bits differs from the term's sign
+       bit
+     - upper 17 bits of the accumulator
+   * - snapshot
+     - channel
+     - snapshot tag
+     - snapshot bank
+   * - registers, read
+     - ``clk_core``
+     - host write, host read
+     - tile registers, read data
+
+The finer gates keep every sum bit-exact. A correlator adds its rotated term
+as a 10-bit value, inverted where it is negated, with the negation's carry
+into bit 0, so its bits above bit 9 are copies of that value's sign bit.
+Adding it changes the upper 17 bits of an accumulator by the carry out of the
+low 11 bits (the carry-in included) less the sign bit, which is zero when the
+two are equal, so the upper half loads only when they differ or the sum
+restarts. The NCOs' rates enter their frequencies sign-extended, so the same
+holds for the upper frequency halves. The rate changes only at a load, and
+the chip state only when the chip advances or the channel starts. Each enable
+is taken from the adder that computes the new value, after the start, load
+and clear selection, so a load that makes the chip advance also opens the chip
+gate. The enables are decoded in the cycle, from the unit's own registers,
+and never from a port or the broadcast wire. Their setup to the gate is timed
+as a clock-gating check, and they leave the broadcast's cycle alone. The hold
+multiplexers of the gated registers stay, so a gate that opened without need
+would load the value the register already holds.
 
 In the top, each tile's whole clock tree hangs behind a gate on the trunk. Its
 enable register is set while the channel is enabled, runs or has been decided to
