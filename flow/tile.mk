@@ -57,7 +57,7 @@ TILE_CTS_ENV = CTS_CLUSTER_SIZE=8 CTS_MAX_SKEW=0.15 HOLD_SLACK_MARGIN=0.03
 
 cts-tile: $(TILE_DIR)/4_cts.odb
 
-$(TILE_DIR)/4_cts.odb $(TILE_DIR)/4_cts.def &: $(TILE_DIR)/3_4_place.odb flow/tile/cts.tcl flow/tile/port_tree.tcl flow/tile/corners.tcl $(PNR_HOOKS) $(TILE_FLOW_COMMON)
+$(TILE_DIR)/4_cts.odb $(TILE_DIR)/4_cts.def $(TILE_DIR)/4_cts.v &: $(TILE_DIR)/3_4_place.odb flow/tile/cts.tcl flow/tile/port_tree.tcl flow/tile/corners.tcl $(PNR_HOOKS) $(TILE_FLOW_COMMON)
 	$(TILE_ENV) $(TILE_CTS_ENV) $(PNR) flow/tile/cts.tcl 2>&1 | tee $(TILE_DIR)/logs/4_cts.log
 
 # Global route with repair, antenna repair, detailed route and fill. Detailed

@@ -32,6 +32,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_connect
 save_stage 4_cts
+write_verilog $results/4_cts.v
 
 # Report the timing at both corners
 estimate_parasitics -placement

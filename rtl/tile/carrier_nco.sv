@@ -3,6 +3,7 @@
 module carrier_nco (
   input  logic               clk_carrier,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic               start,
   input  logic               load,
@@ -24,7 +25,8 @@ module carrier_nco (
 );
 
   logic [31:0]        phase;
-  logic [63:0]        frequency;
+  logic [31:0]        frequency_low;
+  logic [31:0]        frequency_high;
   logic [31:0]        rate;
   logic signed [5:0]  cosine;
   logic signed [5:0]  sine;
@@ -32,8 +34,14 @@ module carrier_nco (
   logic signed [6:0]  cos_minus_sin;
 
   logic [31:0]        phase_now;
-  logic [63:0]        frequency_now;
+  logic [31:0]        frequency_low_now;
+  logic [31:0]        frequency_high_now;
   logic [31:0]        rate_now;
+  logic [31:0]        frequency_low_next;
+  logic               frequency_carry;
+  logic               model_enable;
+  logic [31:0]        frequency_high_next;
+  logic               clk_model;
   logic [31:0]        phase_next;
   logic signed [5:0]  cosine_next;
   logic signed [5:0]  sine_next;
@@ -52,12 +60,13 @@ module carrier_nco (
   logic signed [9:0]  wide_minus;
 
   // Select start values and model words at the tag
-  assign phase_now     = start ? start_phase : phase;
-  assign frequency_now = load ? {model_frequency, 32'h0} : frequency;
-  assign rate_now      = load ? model_rate : rate;
+  assign phase_now          = start ? start_phase : phase;
+  assign frequency_low_now  = load ? 32'h0 : frequency_low;
+  assign frequency_high_now = load ? model_frequency : frequency_high;
+  assign rate_now           = load ? model_rate : rate;
 
-  // Step the phase and frequency
-  assign phase_next = phase_now + frequency_now[63:32];
+  // Step the phase
+  assign phase_next = phase_now + frequency_high_now;
 
   // Look up the table for the next sample a stage early
   carrier_table u_next_table (
@@ -71,22 +80,48 @@ module carrier_nco (
   always_ff @(posedge clk_carrier or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= '0;
-      frequency     <= '0;
-      rate          <= '0;
+      frequency_low <= '0;
       cosine        <= '0;
       sine          <= '0;
       cos_plus_sin  <= '0;
       cos_minus_sin <= '0;
     end else begin
       phase         <= phase_next;
-      frequency     <= frequency_now + {{32{rate_now[31]}}, rate_now};
-      rate          <= rate_now;
+      frequency_low <= frequency_low_next;
       cosine        <= cosine_next;
       sine          <= sine_next;
       cos_plus_sin  <= cos_plus_sin_next;
       cos_minus_sin <= cos_minus_sin_next;
     end
   end
+
+  // Step the frequency by the sign-extended rate. The upper half moves only
+  // when the lower half's carry differs from the rate's sign, or at a load.
+  assign {frequency_carry, frequency_low_next} = {1'b0, frequency_low_now} + {1'b0, rate_now};
+  assign model_enable        = load | (frequency_carry ^ rate_now[31]);
+  assign frequency_high_next = frequency_high_now + {32{rate_now[31]}} + {31'd0, frequency_carry};
+
+  olt_clock_gate u_gate_model (
+    .clk         (clk_carrier),
+    .enable      (model_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_model)
+  );
+
+  always_ff @(posedge clk_model or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency_high <= '0;
+      rate           <= '0;
+    end else begin
+      frequency_high <= frequency_high_next;
+      rate           <= rate_now;
+    end
+  end
+
+  // Check that a closed model gate drops no change of the frequency or rate
+  a_model_kept : assert property (
+    @(posedge clk_carrier) disable iff (!rst_n) !model_enable |-> frequency_high_next == frequency_high && rate_now == rate
+  );
 
   // Select the table entry of the current sample
   assign cosine_now        = start ? start_cosine : cosine;

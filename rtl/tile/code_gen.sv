@@ -2,6 +2,7 @@
 
 module code_gen (
   input  logic              clk_code,
+  input  logic              clk_chip,
   input  logic              clk_channel,
   input  logic              rst_n,
 
@@ -47,7 +48,7 @@ module code_gen (
     .TAPS_1 (14'h20A1),
     .TAPS_2 (14'h28D8)
   ) u_prn_ai (
-    .clk_code      (clk_code),
+    .clk_chip      (clk_chip),
     .rst_n         (rst_n),
     .start         (start),
     .advance       (chip_advance),
@@ -63,7 +64,7 @@ module code_gen (
     .TAPS_1 (14'h20A1),
     .TAPS_2 (14'h28D8)
   ) u_prn_aq (
-    .clk_code      (clk_code),
+    .clk_chip      (clk_chip),
     .rst_n         (rst_n),
     .start         (start),
     .advance       (chip_advance),
@@ -79,7 +80,7 @@ module code_gen (
     .TAPS_1 (14'h3408),
     .TAPS_2 (14'h2992)
   ) u_prn_bi (
-    .clk_code      (clk_code),
+    .clk_chip      (clk_chip),
     .rst_n         (rst_n),
     .start         (start),
     .advance       (chip_advance),
@@ -95,7 +96,7 @@ module code_gen (
     .TAPS_1 (14'h3408),
     .TAPS_2 (14'h2331)
   ) u_prn_bq (
-    .clk_code      (clk_code),
+    .clk_chip      (clk_chip),
     .rst_n         (rst_n),
     .start         (start),
     .advance       (chip_advance),
@@ -112,7 +113,7 @@ module code_gen (
     .WIDTH  (5),
     .LENGTH (20)
   ) u_secondary_ai (
-    .clk_code       (clk_code),
+    .clk_chip       (clk_chip),
     .clk_channel    (clk_channel),
     .rst_n          (rst_n),
     .start          (start),
@@ -128,7 +129,7 @@ module code_gen (
     .WIDTH  (7),
     .LENGTH (100)
   ) u_secondary_aq (
-    .clk_code       (clk_code),
+    .clk_chip       (clk_chip),
     .clk_channel    (clk_channel),
     .rst_n          (rst_n),
     .start          (start),
@@ -144,7 +145,7 @@ module code_gen (
     .WIDTH  (2),
     .LENGTH (4)
   ) u_secondary_bi (
-    .clk_code       (clk_code),
+    .clk_chip       (clk_chip),
     .clk_channel    (clk_channel),
     .rst_n          (rst_n),
     .start          (start),
@@ -160,7 +161,7 @@ module code_gen (
     .WIDTH  (7),
     .LENGTH (100)
   ) u_secondary_bq (
-    .clk_code       (clk_code),
+    .clk_chip       (clk_chip),
     .clk_channel    (clk_channel),
     .rst_n          (rst_n),
     .start          (start),
@@ -178,7 +179,7 @@ module code_gen (
   // Clear the history at a start, so chips before the start chip read 0
   assign history_now = start ? '0 : history;
 
-  always_ff @(posedge clk_code or negedge rst_n) begin
+  always_ff @(posedge clk_chip or negedge rst_n) begin
     if (!rst_n) begin
       history <= '0;
     end else if (chip_advance) begin

@@ -2,7 +2,9 @@
 
 module code_nco (
   input  logic        clk_code,
+  input  logic        clk_chip,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        start,
   input  logic        load,
@@ -30,13 +32,20 @@ module code_nco (
 
   logic [31:0] fraction;
   logic [13:0] chip;
-  logic [63:0] frequency;
+  logic [31:0] frequency_low;
+  logic [31:0] frequency_high;
   logic [31:0] rate;
 
   logic [31:0] fraction_now;
   logic [13:0] chip_now;
-  logic [63:0] frequency_now;
+  logic [31:0] frequency_low_now;
+  logic [31:0] frequency_high_now;
   logic [31:0] rate_now;
+  logic [31:0] frequency_low_next;
+  logic        frequency_carry;
+  logic        model_enable;
+  logic [31:0] frequency_high_next;
+  logic        clk_model;
   logic [31:0] fraction_next;
   logic [13:0] chip_next;
 
@@ -48,13 +57,14 @@ module code_nco (
   logic [2:0]  sp_prompt_next;
 
   // Select start values and model words at the tag
-  assign fraction_now  = start ? start_fraction : fraction;
-  assign chip_now      = start ? start_chip : chip;
-  assign frequency_now = load ? {model_frequency, 32'h0} : frequency;
-  assign rate_now      = load ? model_rate : rate;
+  assign fraction_now       = start ? start_fraction : fraction;
+  assign chip_now           = start ? start_chip : chip;
+  assign frequency_low_now  = load ? 32'h0 : frequency_low;
+  assign frequency_high_now = load ? model_frequency : frequency_high;
+  assign rate_now           = load ? model_rate : rate;
 
   // Step the fraction, and the chip on its carry
-  assign {chip_advance, fraction_next} = {1'b0, fraction_now} + {1'b0, frequency_now[63:32]};
+  assign {chip_advance, fraction_next} = {1'b0, fraction_now} + {1'b0, frequency_high_now};
   assign chip_wrap = chip_now == LAST_CHIP;
 
   always_comb begin
@@ -66,17 +76,54 @@ module code_nco (
 
   always_ff @(posedge clk_code or negedge rst_n) begin
     if (!rst_n) begin
-      fraction  <= '0;
-      chip      <= '0;
-      frequency <= '0;
-      rate      <= '0;
+      fraction      <= '0;
+      frequency_low <= '0;
     end else begin
-      fraction  <= fraction_next;
-      chip      <= chip_next;
-      frequency <= frequency_now + {{32{rate_now[31]}}, rate_now};
-      rate      <= rate_now;
+      fraction      <= fraction_next;
+      frequency_low <= frequency_low_next;
     end
   end
+
+  always_ff @(posedge clk_chip or negedge rst_n) begin
+    if (!rst_n) begin
+      chip <= '0;
+    end else begin
+      chip <= chip_next;
+    end
+  end
+
+  // Step the frequency by the sign-extended rate. The upper half moves only
+  // when the lower half's carry differs from the rate's sign, or at a load.
+  assign {frequency_carry, frequency_low_next} = {1'b0, frequency_low_now} + {1'b0, rate_now};
+  assign model_enable        = load | (frequency_carry ^ rate_now[31]);
+  assign frequency_high_next = frequency_high_now + {32{rate_now[31]}} + {31'd0, frequency_carry};
+
+  olt_clock_gate u_gate_model (
+    .clk         (clk_code),
+    .enable      (model_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_model)
+  );
+
+  always_ff @(posedge clk_model or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency_high <= '0;
+      rate           <= '0;
+    end else begin
+      frequency_high <= frequency_high_next;
+      rate           <= rate_now;
+    end
+  end
+
+  // Check that a closed model gate drops no change of the frequency or rate
+  a_model_kept : assert property (
+    @(posedge clk_code) disable iff (!rst_n) !model_enable |-> frequency_high_next == frequency_high && rate_now == rate
+  );
+
+  // Check that the chip state changes only when the chip gate opens
+  a_chip_kept : assert property (
+    @(posedge clk_code) disable iff (!rst_n) !(chip_advance | start) |-> chip_next == chip
+  );
 
   // Count the borrows of the prompt and late fractions. The late phase
   // lies 2D behind the early one, so it is compared against 2D directly

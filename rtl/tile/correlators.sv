@@ -4,6 +4,7 @@ module correlators (
   input  logic [2:0]          clk_rotate,
   input  logic [2:0]          clk_accumulate,
   input  logic                rst_n,
+  input  logic                test_enable,
 
   input  logic signed [9:0]   mix_x,
   input  logic signed [9:0]   mix_y,
@@ -34,6 +35,7 @@ module correlators (
       .clk_rotate     (clk_rotate[n / 4]),
       .clk_accumulate (clk_accumulate[n / 4]),
       .rst_n          (rst_n),
+      .test_enable    (test_enable),
       .turned         (turned),
       .phase          (phase[n]),
       .negate         (negate[n]),

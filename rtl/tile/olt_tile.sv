@@ -26,6 +26,7 @@ module olt_tile (
   logic              clk_channel;
   logic              clk_carrier;
   logic              clk_code;
+  logic              clk_chip;
   logic [2:0]        clk_rotate;
   logic [2:0]        clk_accumulate;
   logic              clk_snapshot;
@@ -40,6 +41,7 @@ module olt_tile (
   logic              channel_enable;
   logic              carrier_enable;
   logic              code_enable;
+  logic              chip_enable;
   logic [2:0]        rotate_enable;
   logic [2:0]        accumulate_enable;
   logic              snapshot_enable;
@@ -117,6 +119,16 @@ module olt_tile (
     .enable      (code_enable),
     .test_enable (test_enable),
     .gated_clk   (clk_code)
+  );
+
+  // Step the chip state only when the chip advances or the channel starts
+  assign chip_enable = chip_advance | tag_start;
+
+  olt_clock_gate u_gate_chip (
+    .clk         (clk_code),
+    .enable      (chip_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_chip)
   );
 
   for (genvar g = 0; g < 3; g++) begin : g_group_gate
@@ -226,6 +238,7 @@ module olt_tile (
   carrier_nco u_carrier (
     .clk_carrier         (clk_carrier),
     .rst_n               (rst_n),
+    .test_enable         (test_enable),
     .start               (tag_start),
     .load                (tag_load),
     .sample_i            (sample_i),
@@ -246,7 +259,9 @@ module olt_tile (
   // Code NCO
   code_nco u_code_nco (
     .clk_code        (clk_code),
+    .clk_chip        (clk_chip),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .start           (tag_start),
     .load            (tag_load),
     .start_fraction  (code_fraction),
@@ -269,6 +284,7 @@ module olt_tile (
   // Code generators
   code_gen u_code_gen (
     .clk_code             (clk_code),
+    .clk_chip             (clk_chip),
     .clk_channel          (clk_channel),
     .rst_n                (rst_n),
     .start                (tag_start),
@@ -313,6 +329,7 @@ module olt_tile (
     .clk_rotate     (clk_rotate),
     .clk_accumulate (clk_accumulate),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .mix_x          (mix_x),
     .mix_y          (mix_y),
     .mix_sum        (mix_sum),

@@ -4,7 +4,7 @@ module prn_generator #(
   parameter logic [13:0] TAPS_1 = 14'h0,
   parameter logic [13:0] TAPS_2 = 14'h0
 ) (
-  input  logic        clk_code,
+  input  logic        clk_chip,
   input  logic        rst_n,
 
   input  logic        start,
@@ -33,7 +33,7 @@ module prn_generator #(
   assign step_1 = {state_1_now[12:0], ^(state_1_now & TAPS_1)};
   assign step_2 = {state_2_now[12:0], ^(state_2_now & TAPS_2)};
 
-  always_ff @(posedge clk_code or negedge rst_n) begin
+  always_ff @(posedge clk_chip or negedge rst_n) begin
     if (!rst_n) begin
       state_1 <= '0;
       state_2 <= '0;

@@ -4,7 +4,7 @@ module secondary_code #(
   parameter int WIDTH  = 5,
   parameter int LENGTH = 20
 ) (
-  input  logic              clk_code,
+  input  logic              clk_chip,
   input  logic              clk_channel,
   input  logic              rst_n,
 
@@ -39,7 +39,7 @@ module secondary_code #(
   assign index_next = (index_now == LAST) ? '0 : index_now + 1'b1;
 
   // Step at the end of the primary code
-  always_ff @(posedge clk_code or negedge rst_n) begin
+  always_ff @(posedge clk_chip or negedge rst_n) begin
     if (!rst_n) begin
       index   <= '0;
       current <= 1'b0;
