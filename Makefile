@@ -50,6 +50,7 @@ include flow/tile.mk
 # Rules of the top's layout and of simulation
 -include flow/top.mk tools/sim.mk
 -include flow/measure.mk
+-include tests/formal/formal.mk
 
 # Synthesis of the top, with the tile as a black box
 synth-top: $(TOP_NETLIST)

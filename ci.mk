@@ -5,7 +5,7 @@ CI_DIR := $(BUILD)/ci
 # Tile count, as the top's RTL sets it
 NUM_TILES := $(shell sed -n 's/.*parameter int NUM_TILES = \([0-9]*\).*/\1/p' rtl/top/olt_top.sv)
 
-ci: ci-model ci-function ci-flow ci-clock-gating
+ci: ci-model ci-function ci-formal ci-flow ci-clock-gating
 
 # Model tests, and the committed cases against a fresh generation
 ci-model:
@@ -20,8 +20,11 @@ ci-function:
 	$(SIGNOFF) run signoff/olt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_top
 	$(SIGNOFF) run signoff/olt_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_tile
 
+# Proofs of the tile's fine clock gates, and the proof failing a broken one
+ci-formal: formal-gating formal-gating-case
+
 # Share of flops behind a clock gate, from the synthesized netlists
 ci-clock-gating: $(TILE_NETLIST) $(TOP_NETLIST)
 	$(PYTHON) scripts/clock_gating.py --tile $(TILE_NETLIST) --top $(TOP_NETLIST) --tiles $(NUM_TILES)
 
-.PHONY: ci ci-model ci-function ci-clock-gating
+.PHONY: ci ci-model ci-function ci-formal ci-clock-gating

@@ -1,0 +1,119 @@
+# Formal proofs of the fine clock gates
+
+BUILD ?= build
+SBY ?= sby
+
+FORMAL_DIR := $(BUILD)/formal
+FORMAL_SBY := tests/formal/gating.sby
+FORMAL_SOURCES := tb/cells/sg13g2_slgcp_1.v rtl/common/olt_clock_gate.sv \
+	rtl/tile/carrier_table.sv rtl/tile/correlator.sv rtl/tile/carrier_nco.sv rtl/tile/code_nco.sv
+FORMAL_GATING_JOBS := correlator_signed correlator_unsigned carrier_nco code_nco
+FORMAL_CASE_JOBS := correlator_signed correlator_unsigned
+
+# Assertions that each job must prove
+FORMAL_ASSERTS_correlator_signed := correlator.a_high_i_kept correlator.a_high_q_kept
+FORMAL_ASSERTS_correlator_unsigned := correlator.a_high_i_kept correlator.a_high_q_kept
+FORMAL_ASSERTS_carrier_nco := carrier_nco.a_model_kept
+FORMAL_ASSERTS_code_nco := code_nco.a_model_kept code_nco.a_chip_kept
+
+# Copy the sources into $(1)/src. The SystemVerilog reader takes no
+# sequence operators, so each overlapping implication becomes a Boolean one;
+# that keeps the meaning only for single-cycle properties, so refuse the
+# copy if a sequence operator shows up.
+define formal_copy
+mkdir -p $(1)/src; \
+if grep -n '##\||=>' $(FORMAL_SOURCES); then \
+  echo "$(2): a sequence operator is in the sources; the proof covers single-cycle assertions only"; \
+  exit 1; \
+fi; \
+for source in $(FORMAL_SOURCES); do \
+  sed 's/|->/->/g' $$source > $(1)/src/$$(basename $$source); \
+done
+endef
+
+# Run job $$job on the sources in $(1)/src, leaving its status in $$status
+# and one "assertion status" line per check in $(1)/$$job.status
+define formal_run
+start=$$(date +%s); \
+rm -rf $(1)/$$job $(1)/$$job.log $(1)/$$job.status; \
+FORMAL_SRC=$(1)/src $(SBY) -f -d $(1)/$$job $(FORMAL_SBY) $$job > $(1)/$$job.log 2>&1 || true; \
+status=$$(cut -d ' ' -f 1 $(1)/$$job/status 2>/dev/null || true); \
+status=$${status:-ERROR}; \
+$(SBY) --statusfmt csv $(1)/$$job 2>/dev/null \
+  | awk -F , 'NR > 1 { print $$5, $$8 }' | sort -u > $(1)/$$job.status || true; \
+seconds=$$(( $$(date +%s) - start ))
+endef
+
+formal-gating:
+	@mkdir -p $(FORMAL_DIR)
+	@$(call formal_copy,$(FORMAL_DIR),formal_gating)
+	@failed=0; \
+	for job in $(FORMAL_GATING_JOBS); do \
+	  echo "formal_gating: proving $$job"; \
+	  $(call formal_run,$(FORMAL_DIR)); \
+	  bad=0; \
+	  case $$job in \
+	    correlator_signed) expected="$(FORMAL_ASSERTS_correlator_signed)" ;; \
+	    correlator_unsigned) expected="$(FORMAL_ASSERTS_correlator_unsigned)" ;; \
+	    carrier_nco) expected="$(FORMAL_ASSERTS_carrier_nco)" ;; \
+	    code_nco) expected="$(FORMAL_ASSERTS_code_nco)" ;; \
+	  esac; \
+	  for name in $$expected; do \
+	    if ! grep -q "^$$name " $(FORMAL_DIR)/$$job.status; then \
+	      echo "formal_gating: FAIL $$job $$name: not in the elaborated design"; \
+	      bad=1; \
+	    fi; \
+	  done; \
+	  while read -r name verdict; do \
+	    if [ "$$verdict" != PASS ]; then \
+	      echo "formal_gating: FAIL $$job $$name: $$verdict"; \
+	      bad=1; \
+	    fi; \
+	  done < $(FORMAL_DIR)/$$job.status; \
+	  if [ "$$status" != PASS ]; then \
+	    echo "formal_gating: FAIL $$job: sby ended $$status, see $(FORMAL_DIR)/$$job.log"; \
+	    bad=1; \
+	  fi; \
+	  if [ $$bad = 0 ]; then \
+	    echo "formal_gating: $$job proved $$(cut -d ' ' -f 1 $(FORMAL_DIR)/$$job.status | tr '\n' ' ')in $${seconds} s"; \
+	  else \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed != 0 ]; then \
+	  echo "formal_gating: FAIL"; \
+	  exit 1; \
+	fi; \
+	echo "formal_gating: PASS"
+
+# Break the correlator's upper-half enable by dropping its clear term, and
+# demand that the proof catch it
+formal-gating-case:
+	@mkdir -p $(FORMAL_DIR)/case
+	@$(call formal_copy,$(FORMAL_DIR)/case,formal_gating_case)
+	@mv $(FORMAL_DIR)/case/src/correlator.sv $(FORMAL_DIR)/case/src/correlator_clean.sv; \
+	sed 's/\(assign high_enable_i *= *\)clear *| */\1/' $(FORMAL_DIR)/case/src/correlator_clean.sv \
+	  > $(FORMAL_DIR)/case/src/correlator.sv; \
+	if cmp -s $(FORMAL_DIR)/case/src/correlator_clean.sv $(FORMAL_DIR)/case/src/correlator.sv; then \
+	  echo "formal_gating_case: FAIL: found no enable to break in rtl/tile/correlator.sv"; \
+	  exit 1; \
+	fi; \
+	echo "formal_gating_case: broke $$(grep -m 1 'assign high_enable_i' $(FORMAL_DIR)/case/src/correlator.sv | sed 's/^ *//')"; \
+	failed=0; \
+	for job in $(FORMAL_CASE_JOBS); do \
+	  echo "formal_gating_case: proving $$job on the broken copy"; \
+	  $(call formal_run,$(FORMAL_DIR)/case); \
+	  if [ "$$status" = FAIL ] && grep -q '^correlator.a_high_i_kept FAIL$$' $(FORMAL_DIR)/case/$$job.status; then \
+	    echo "formal_gating_case: $$job fails correlator.a_high_i_kept in $${seconds} s, trace in $(FORMAL_DIR)/case/$$job/engine_0"; \
+	  else \
+	    echo "formal_gating_case: FAIL $$job: sby ended $$status on the broken copy, see $(FORMAL_DIR)/case/$$job.log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed != 0 ]; then \
+	  echo "formal_gating_case: FAIL: the proof missed the broken enable"; \
+	  exit 1; \
+	fi; \
+	echo "formal_gating_case: the proof fails the broken enable, as it must"
+
+.PHONY: formal-gating formal-gating-case
