@@ -69,9 +69,12 @@ into those bounds, whose comments now name the reset states.
        synchronizers' second stage.
 
 Sign-off's own count after the change is 8 exceptions with 1,116 excepted
-endpoints (commit 7874c80, run 13). It counts the six of the functional mode
-and the four of the shift mode in its own way, and its endpoint total is not
-the sum above.
+endpoints (commit 7874c80, run 13). The endpoint total is the sum over both
+modes, each exception counted in every mode where it stands: 564 in the
+functional mode (241 + 241 + 35 + 35 + 6 + 6) and 552 in the shift mode
+(241 + 241 + 35 + 35), from ``make exceptions`` on the same netlists. The
+count of 8 exceptions was not traced to the commands above, which are ten
+over the two modes and six distinct lines of the constraints.
 
 No exception lies inside one clock except the two on the reset ports, and
 those reach only the reset synchronizers, which sign-off's crossing check
