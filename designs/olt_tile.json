@@ -71,7 +71,7 @@
       "+test=reset_reg",
       "+test=regmap"
     ],
-    "instance": "dut.g_tile[0].u_tile"
+    "instance": "dut.g_tile[4].u_tile"
   },
   "spec": "doc/spec.rst",
   "model": "model/olt_model.py",

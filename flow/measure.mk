@@ -95,9 +95,33 @@ POWER_WINDOW_workload := boundary2 boundary4
 POWER_IDLE_LIMIT := 15
 POWER_TWO_LIMIT := 45
 
+# Full load is held to 15% under release 1.0's figure, which is shown beside
+POWER_FULL_LIMIT_MW := 39.8
+POWER_REFERENCE := release 1.0
+POWER_REFERENCE_MW := 46.87
+
+# Supply current at every corner for full load and idle, the integrator's
+# figures
+POWER_CORNER_RUNS := workload idle
+empty :=
+space := $(empty) $(empty)
+comma := ,
+POWER_VOLTS_typ := 1.2
+POWER_VOLTS_slow := 1.08
+POWER_VOLTS_fast := 1.32
+
+# Once sign-off has judged the final layout, its figures are held to this run
+ifeq ($(MEASURE_TILE_STAGE),final/olt_tile)
+POWER_SIGNOFF_ARGS = --tile-signoff $(BUILD)/olt_tile/signoff/report.json --window $(POWER_DIR)/workload.window \
+	--signoff-config signoff/olt_tile.toml --signoff-config signoff/olt_top.toml
+endif
+
 power: $(POWER_RUNS:%=power-%)
 	$(PYTHON) scripts/power.py summary $(foreach run,$(POWER_RUNS),--run $(run)=$(POWER_DIR)/$(run)) \
-		--idle-limit $(POWER_IDLE_LIMIT) --two-limit $(POWER_TWO_LIMIT) | tee $(POWER_DIR)/summary.log
+		--idle-limit $(POWER_IDLE_LIMIT) --two-limit $(POWER_TWO_LIMIT) \
+		--full-limit-mw $(POWER_FULL_LIMIT_MW) --reference "$(POWER_REFERENCE)" --reference-mw $(POWER_REFERENCE_MW) \
+		$(foreach corner,$(MEASURE_CORNERS),--corner $(corner)=$(POWER_VOLTS_$(corner)):$(subst $(space),$(comma),$(POWER_CORNER_RUNS))) \
+		$(POWER_SIGNOFF_ARGS) | tee $(POWER_DIR)/summary.log
 
 $(POWER_RUNS:%=power-%): power-%: measure-spef
 	@$(call measure_need,$(MEASURE_NETLISTS))
@@ -124,6 +148,19 @@ $(POWER_RUNS:%=power-%): power-%: measure-spef
 	POWER_MACROS='RM_IHPSG13_*' POWER_REPORT=$(POWER_DIR)/$* \
 	$(MEASURE_PNR) scripts/power.tcl > $(POWER_DIR)/$*.power.log 2>&1 || { tail -20 $(POWER_DIR)/$*.power.log; exit 1; }
 	@grep '^power:' $(POWER_DIR)/$*.power.log
+	@for corner in $(if $(filter $*,$(POWER_CORNER_RUNS)),slow fast); do \
+		echo "power: $*, reading the activity at the $$corner corner"; \
+		read start end < $(POWER_DIR)/$*.window; \
+		libs="$(MEASURE_LIBS_slow)"; top_spef=$(MEASURE_TOP_SPEF_slow); tile_spef=$(MEASURE_TILE_SPEF_slow); \
+		if [ $$corner = fast ]; then libs="$(MEASURE_LIBS_fast)"; top_spef=$(MEASURE_TOP_SPEF_fast); tile_spef=$(MEASURE_TILE_SPEF_fast); fi; \
+		POWER_LIBS="$$libs" POWER_TILE_NETLIST=$(MEASURE_TILE_NETLIST) POWER_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+		POWER_SDC=$(TOP_SDC) SIGNOFF_MODE=func POWER_CLOCK_TREE=$(MEASURE_CLOCK_TREE) \
+		POWER_TOP_SPEF=$$top_spef POWER_TILE_SPEF=$$tile_spef \
+		POWER_VCD=$(POWER_DIR)/$*.vcd POWER_SCOPE=olt_tb/dut POWER_FROM=$$start POWER_TO=$$end \
+		POWER_MACROS='RM_IHPSG13_*' POWER_REPORT=$(POWER_DIR)/$*_$$corner POWER_CELLS=0 \
+		$(MEASURE_PNR) scripts/power.tcl > $(POWER_DIR)/$*_$$corner.power.log 2>&1 \
+		|| { tail -20 $(POWER_DIR)/$*_$$corner.power.log; exit 1; }; \
+	done
 	@rm -f $(POWER_DIR)/$*.vcd
 
 # Reset from X: the top netlist with its tiles
@@ -179,33 +216,34 @@ $(FLAT_RUNS:%=flat-timing-%): flat-timing-%:
 	FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
 	$(MEASURE_PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$*.log | grep -v '^read \|^wrote '
 
-# Utilization of each level's final layout, as the floorplan checks compute it.
-# The plan's targets bound the final layout, so a level fails only above its
-# target. The checks' other findings are shown and left to them.
-# The specification sizes each level at its utilization, so a layout well
-# under the target misses it as much as one over it
+# Utilization of each level's final layout, with the floorplan checks in
+# their final-layout form, whose other findings count too. The specification
+# sizes each level at its utilization, so a layout well under the target
+# misses it as much as one over it.
 UTILIZATION_BAND := 2
 
 utilization:
 	@$(call measure_need,$(MEASURE_TILE_DEF) $(MEASURE_TOP_DEF) $(TILE_LEF))
 	@mkdir -p $(MEASURE_DIR)
+	rm -f $(MEASURE_DIR)/utilization_*.failed
 	@echo "utilization: tile from $(MEASURE_TILE_DEF)"
-	-$(PYTHON) scripts/check_floorplan.py --def $(MEASURE_TILE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
-		--utilization $(TILE_UTILIZATION) --growth $(TILE_GROWTH) --pin-edge south \
+	$(PYTHON) scripts/check_floorplan.py --def $(MEASURE_TILE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
+		--utilization $(TILE_UTILIZATION) --growth 0 --pin-edge south \
 		--chains 2 --max-layer $(TILE_MAX_LAYER) --limits signoff/olt_tile.limits.toml \
-		> $(MEASURE_DIR)/utilization_tile.log 2>&1
+		> $(MEASURE_DIR)/utilization_tile.log 2>&1 || touch $(MEASURE_DIR)/utilization_tile.failed
 	@echo "utilization: top from $(MEASURE_TOP_DEF)"
-	-$(PYTHON) scripts/check_floorplan_top.py --def $(MEASURE_TOP_DEF) \
+	$(PYTHON) scripts/check_floorplan_top.py --def $(MEASURE_TOP_DEF) \
 		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_LEF),--lef $(lef)) --tile olt_tile \
-		--utilization $(TOP_UTILIZATION) --utilization-floor $(TOP_UTILIZATION_FLOOR) \
+		--utilization $(TOP_UTILIZATION) --utilization-floor $(TOP_UTILIZATION_FLOOR) --final-band $(UTILIZATION_BAND) \
 		$(foreach rule,$(TOP_PIN_EDGES),--pin-edge '$(rule)') --corner-reach $(TOP_CORNER_REACH) \
 		--max-channel $(TOP_MAX_CHANNEL) --max-layer $(TOP_MAX_LAYER) \
 		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits signoff/olt_top.limits.toml \
-		> $(MEASURE_DIR)/utilization_top.log 2>&1
+		> $(MEASURE_DIR)/utilization_top.log 2>&1 || touch $(MEASURE_DIR)/utilization_top.failed
 	@failed=0; \
 	for level in tile top; do \
 		log=$(MEASURE_DIR)/utilization_$$level.log; \
 		cat $$log; \
+		if [ -f $(MEASURE_DIR)/utilization_$$level.failed ]; then echo "utilization: FAIL, the $$level floorplan check failed"; failed=1; fi; \
 		value=$$(sed -n 's/^check_floorplan[_top]*: utilization \([0-9.]*\)%.*/\1/p' $$log); \
 		target=$$(test $$level = tile && echo $(TILE_UTILIZATION) || echo $(TOP_UTILIZATION)); \
 		if [ -z "$$value" ]; then echo "utilization: FAIL, the $$level check gave no utilization"; failed=1; continue; fi; \

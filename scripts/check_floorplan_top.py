@@ -80,13 +80,21 @@ def sort_components(design, cells, tile_master, failures):
     return tiles, srams, standard
 
 
-def check_utilization(design, tiles, srams, standard, target, floor, failures):
+def check_utilization(design, tiles, srams, standard, target, floor, final_band, failures):
     share = polygon_area(design["outline"]) - sum((b[2] - b[0]) * (b[3] - b[1]) for b in tiles.values())
     cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in standard.values())
     sram_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in srams.values())
     utilization = 100.0 * (cell_area + sram_area) / share
     report(f"utilization {utilization:.1f}%: cells {cell_area:,.0f} um2 and macros {sram_area:,.0f} um2 "
            f"in {share:,.0f} um2, the die less the tile footprints")
+
+    # Judge a final layout against the target itself, since the clock tree
+    # and repair are in it
+    if final_band is not None:
+        if abs(utilization - target) > final_band:
+            failures.append(f"utilization {utilization:.1f}% of the final layout is more than {final_band:g} points "
+                            f"from the {target:g}% target")
+        return
     if utilization < target:
         report(f"utilization misses the {target:g}% target; the check fails only outside {floor:g} to {target:g}%")
     if utilization < floor:
@@ -211,6 +219,8 @@ def main():
                         help="target at the final layout, percent; a placed top above it fails")
     parser.add_argument("--utilization-floor", type=float, required=True,
                         help="least utilization before the floorplan is to be redone, percent")
+    parser.add_argument("--final-band", type=float, default=None,
+                        help="judge a final layout, which may lie this many points either side of the target")
     parser.add_argument("--orientation", action="append", default=[],
                         help="allowed orientation of a macro (DEF name); N and FS unless given")
     parser.add_argument("--pin-edge", action="append", required=True,
@@ -246,7 +256,8 @@ def main():
 
         edges, notch, corner = read_outline(design)
         tiles, srams, standard = sort_components(design, cells, args.tile, failures)
-        check_utilization(design, tiles, srams, standard, args.utilization, args.utilization_floor, failures)
+        check_utilization(design, tiles, srams, standard, args.utilization, args.utilization_floor, args.final_band,
+                          failures)
         check_orientation(tiles, srams, design, args.orientation or ["N", "FS"], failures)
         check_pins(design, edges, corner, rules, args.corner_reach, failures)
         channels = check_channels(tiles, args.max_channel, failures)

@@ -27,6 +27,8 @@ set macros [get_cells -filter "ref_name =~ $::env(POWER_MACROS)" *]
 report_power -format json > $::env(POWER_REPORT).json
 report_power > $::env(POWER_REPORT).rpt
 report_power -instances $macros -format json > $::env(POWER_REPORT)_macros.json
-report_power -instances [get_cells -hierarchical -filter "is_hierarchical == false" *] -format json \
-  > $::env(POWER_REPORT)_cells.json
+if {![info exists ::env(POWER_CELLS)] || $::env(POWER_CELLS)} {
+  report_power -instances [get_cells -hierarchical -filter "is_hierarchical == false" *] -format json \
+    > $::env(POWER_REPORT)_cells.json
+}
 puts "power: [llength $macros] macros reported apart, reports in $::env(POWER_REPORT).*"

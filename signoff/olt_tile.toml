@@ -66,7 +66,12 @@ reason = "the chains are stitched by the layout flow after a first global placem
 registers = ["u_regs.start_cosine", "u_regs.start_cos_plus_sin", "u_regs.start_cos_minus_sin"]
 reason = "stored inverted behind a clear pin, because the kit has no flop with a set pin"
 
-# Power from the top's workload, through the first tile of the testbench.
+# Power from the top's workload, through the tile that draws the most in it
+# (the fifth), over the steady window from the workload's second to its fourth
+# epoch boundary, when every channel tracks. The whole run would also count
+# the host's set-up before the traffic, a third of the run, with the tiles
+# stopped. make power finds the same window in its own run and fails if it
+# differs from this one.
 # The top feeds the Metal4 stripes from Metal5 straps 37.8 um apart for each
 # net, so each net takes its current at the crossings of its stripes and
 # straps, in the tile's own coordinates. The lists are written by
@@ -74,6 +79,8 @@ reason = "stored inverted behind a clear pin, because the kit has no flop with a
 # power-sources).
 [power]
 workload = "test=workload"
+from_ns = 125635.922
+to_ns = 184243.174
 sources.VDD = [
   ["Metal4", 55.20, 28.35], ["Metal4", 105.60, 28.35], ["Metal4", 156.00, 28.35], ["Metal4", 206.40, 28.35], ["Metal4", 256.80, 28.35], ["Metal4", 307.20, 28.35],
   ["Metal4", 357.60, 28.35], ["Metal4", 408.00, 28.35], ["Metal4", 458.40, 28.35], ["Metal4", 508.80, 28.35], ["Metal4", 559.20, 28.35], ["Metal4", 609.60, 28.35],

@@ -88,15 +88,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by the layout flow after a first global placement"
 
-# Power from the workload of the testbench. The chip feeds the top's
-# TopMetal2 stripes at both ends, from its supply ring along the east edge
-# and along the west edge or the notch, so each net takes its current 3 um
-# inside the ends of its stripes. The lists are written by
+# Power from the workload of the testbench, over the steady window of the
+# tile's configuration. The chip feeds the top's TopMetal2 stripes at both
+# ends, from its supply ring along the east edge and along the west edge or
+# the notch, so each net takes its current 3 um inside the ends of its
+# stripes. The lists are written by
 # scripts/power_sources.py from the top's grid (make power-sources).
 [power]
 workload = "test=workload"
-# each tile's own power in the same workload, from the tile's sign-off figures
-macro_mw.olt_tile = 6.73
+# The tiles count with their own sign-off figure, over the same window
+from_ns = 125635.922
+to_ns = 184243.174
 sources.VDD = [
   ["TopMetal2", 1142.12, 60.48], ["TopMetal2", 2835.24, 60.48], ["TopMetal2", 1142.12, 136.08], ["TopMetal2", 2835.24, 136.08], ["TopMetal2", 1142.12, 211.68], ["TopMetal2", 2835.24, 211.68],
   ["TopMetal2", 1142.12, 287.28], ["TopMetal2", 2835.24, 287.28], ["TopMetal2", 1142.12, 362.88], ["TopMetal2", 2835.24, 362.88], ["TopMetal2", 1142.12, 438.48], ["TopMetal2", 2835.24, 438.48],
