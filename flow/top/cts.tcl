@@ -46,7 +46,7 @@ proc prune_tree {net} {
 # Hang an SRAM's clock pins higher in its subtree until they arrive a lead
 # ahead of its earliest read register, since routing moves both by tens of
 # picoseconds. Only nets of the pins' own polarity with room under the
-# fanout limit take them, and the climb ends at the clock gate.
+# fanout limit take them, and the climb ends below the clock gate.
 proc lift_sram_clock {sram clocks registers fanout lead} {
   set net [[lindex $clocks 0] getNet]
   set inverted 0
@@ -68,6 +68,13 @@ proc lift_sram_clock {sram clocks registers fanout lead} {
       set inverted [expr {!$inverted}]
     }
     set net [[$inst findITerm A] getNet]
+
+    # Stay below the clock gate, whose output would slow its whole subtree
+    set above [net_driver $net]
+    if {$above eq "NULL" || [string match "*dbBTerm*" $above] ||
+        ![regexp {^sg13g2_(buf|inv)_} [[[$above getInst] getMaster] getName]]} {
+      break
+    }
     if {$inverted || [load_count $net] + [llength $clocks] > $fanout} {
       continue
     }
@@ -84,8 +91,12 @@ proc lift_sram_clock {sram clocks registers fanout lead} {
   puts "cts: no net above [$sram getName]'s clock pins gives them the lead on its read registers"
 }
 
-foreach entry [sram_read_registers] {
-  lift_sram_clock {*}$entry $fanout $::env(CTS_SRAM_LEAD)
+# Repeat the pass, because an SRAM whose pins join a net already taken by
+# another slows that one's arrival
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach entry [sram_read_registers] {
+    lift_sram_clock {*}$entry $fanout $::env(CTS_SRAM_LEAD)
+  }
 }
 
 # Return the buffers behind a net and the pins that they and the net drive.
