@@ -8,7 +8,7 @@ import sys
 import tomllib
 
 # Cells that pass a scan chain's data on unchanged or inverted
-BUFFER_PINS = {"sg13g2_buf": ("A", "X", False), "sg13g2_inv": ("A", "Y", True)}
+BUFFER_PINS = {"sg13g2_buf": ("A", "X", False), "sg13g2_dlygate": ("A", "X", False), "sg13g2_inv": ("A", "Y", True)}
 SCAN_FLOP = "sg13g2_sdf*"
 PLAIN_FLOP = "sg13g2_df*"
 
