@@ -459,6 +459,50 @@ them, for example ``\g_tile[3].u_tile`` and ``\u_gate_channel.u_cell``. A
 probe failure fails the run's verdict like any other check, but sign-off's
 bench, gate-level and mutation checks never see it.
 
+Fine clock gates of the tile
+----------------------------
+
+The tile's fine gates (Hollandite-OLT specification, "Clocks, resets and
+test") must never drop a change. Each gated group carries an assertion in the
+RTL that states it for the group's next-state logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - module
+     - holds that
+   * - ``a_high_i_kept``, ``a_high_q_kept``
+     - ``correlator``
+     - while the upper-half gate is shut, the upper 17 bits would load their
+       own value
+   * - ``a_model_kept``
+     - ``carrier_nco``, ``code_nco``
+     - while the model gate is shut, the upper frequency half and the rate
+       would load their own values
+   * - ``a_chip_kept``
+     - ``code_nco``
+     - without a chip advance or a start, the chip index would load its own
+       value
+
+The assertions run in every testbench run, in both simulators. ``make
+formal-gating`` also proves all five by k-induction from any register state
+(SymbiYosys, ``tests/formal/gating.sby``), for both kinds of correlator and
+both NCOs, in a few seconds, and ``make formal-gating-case`` shows the proof
+failing on a copy of the correlator whose upper-half enable has lost its
+clear term. Both run in CI. The readers take no sequence operator, so the
+proof reads a copy in which ``|->`` is written as a Boolean implication,
+which means the same for these single-cycle properties.
+
+The assertions check each enable against the logic that computes the new
+value, not the gate cell, its wiring or the register behind it. A gate wired
+to the wrong enable, or the chip gate's enable in ``olt_tile``, is left to
+the testbench's comparison of every record with the model, and to the
+equivalence proof of the netlists. The primary code registers, secondary
+indices and code history behind the chip gate have no assertion of their
+own. Each holds its value in its RTL when neither the chip advances nor the
+channel starts.
+
 Epoch rule and epoch time
 -------------------------
 

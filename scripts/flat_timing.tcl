@@ -42,6 +42,17 @@ puts "FIGURE flat_${name}_wns [format %.3f $setup]"
 puts "FIGURE flat_${name}_tns [format %.3f $tns]"
 puts "FIGURE flat_${name}_hold [format %.3f $hold]"
 puts "FIGURE flat_${name}_hold_tns [format %.3f $hold_tns]"
+# Print the worst setup and hold of paths captured by each clock
+foreach clock [get_clocks *] {
+  set clock_name [get_name $clock]
+  foreach {delay label} {max setup min hold} {
+    set paths [find_timing_paths -path_group $clock_name -path_delay $delay -group_path_count 1]
+    if {[llength $paths] > 0} {
+      puts "FIGURE flat_${name}_${clock_name}_$label [format %.3f [get_property [lindex $paths 0] slack]]"
+    }
+  }
+}
+
 if {$setup < 0 || $hold < 0} {
   puts "flat_timing: FAIL, negative slack at $name, paths in $report"
   exit 1
