@@ -10,6 +10,7 @@ SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # SIGNOFF_FLAGS adds options to both runs, such as --record for the run
 # that the README quotes.
 signoff: finish-tile views-tile finish-top
+	$(MAKE) --no-print-directory power-sources-check
 	$(SIGNOFF) run signoff/olt_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF)
 	$(SIGNOFF) run signoff/olt_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
 	$(MAKE) --no-print-directory measure MEASURE_TILE_STAGE=final/olt_tile MEASURE_TOP_STAGE=final/olt_top \

@@ -211,7 +211,13 @@ power-sources: $(TOP_DIR)/2_2_pdn.def $(TILE_FINAL)/olt_tile.def scripts/power_s
 	$(PYTHON) scripts/power_sources.py --level tile --def $(TOP_DIR)/2_2_pdn.def --tile-def $(TILE_FINAL)/olt_tile.def \
 		--tile-height $$(sed -n 's/^ *SIZE [0-9.]* BY \([0-9.]*\) ;/\1/p' $(TILE_LEF) | head -1) --write signoff/olt_tile.toml
 
-.PHONY: power-sources
+# Fail if the sign-off configurations' source lists are not this grid's
+power-sources-check: $(TOP_DIR)/2_2_pdn.def $(TILE_FINAL)/olt_tile.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --level top --def $(TOP_DIR)/2_2_pdn.def --check signoff/olt_top.toml
+	$(PYTHON) scripts/power_sources.py --level tile --def $(TOP_DIR)/2_2_pdn.def --tile-def $(TILE_FINAL)/olt_tile.def \
+		--tile-height $$(sed -n 's/^ *SIZE [0-9.]* BY \([0-9.]*\) ;/\1/p' $(TILE_LEF) | head -1) --check signoff/olt_tile.toml
+
+.PHONY: power-sources power-sources-check
 
 # Floorplan of the top at another tile count, from a copy of the top's RTL
 # with NUM_TILES changed, to show that the floorplan stays legal at 4 to 6

@@ -110,6 +110,7 @@ def main():
     parser.add_argument("--tile-height", type=float, help="the tile's height in um, for --level tile")
     parser.add_argument("--inset", type=float, default=3.0, help="distance of a feed point from a stripe's end, um")
     parser.add_argument("--write", help="sign-off configuration whose source lists are replaced")
+    parser.add_argument("--check", help="sign-off configuration whose source lists must equal these")
     args = parser.parse_args()
 
     top = read_stripes(args.def_file)
@@ -130,7 +131,12 @@ def main():
         if not points:
             raise SystemExit(f"power_sources: no source point found for {net}")
     block = toml_block(sources, layer)
-    if args.write:
+    if args.check:
+        if block not in open(args.check).read():
+            raise SystemExit(f"power_sources: FAIL: the source lists of {args.check} are not those of this grid; "
+                             f"make power-sources writes them")
+        report(f"the source lists of {args.check} are those of this grid")
+    elif args.write:
         write_block(args.write, block)
         report(f"wrote the source lists of {args.write}")
     else:
