@@ -295,3 +295,48 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      -
      - 16_release_signoff
+   * - 17
+     - 5f89f77
+     - block, power of run 16
+     - power breakdown; fine gates judged at the tile's clock tree stage
+       (39.46 against 48.03 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17_power_breakdown
+   * - 18
+     - 2cccaac
+     - tile
+     - SIGNOFF PASS
+     - +0.615
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 361,289
+     - 18_fine_gates_layout
+   * - 18
+     - 2cccaac
+     - top
+     - SIGNOFF PASS, after three failed clock tree attempts
+     - +0.349
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 286,820
+     - 18_fine_gates_layout
+   * - 18
+     - 2cccaac
+     - block, flat
+     - own measurements, 5 of 5 pass after a fix; full load 38.67 mW
+     - +0.344
+     - 0
+     - +0.076
+     -
+     -
+     -
+     - 18_fine_gates_layout
