@@ -14,6 +14,7 @@ ci-model:
 	$(PYTHON) model/make_cases.py --out $(CI_DIR)/cases
 	diff -r $(CI_DIR)/cases tests/cases
 	@echo "ci: committed cases equal a fresh generation"
+	$(PYTHON) tests/model/rates_faults.py
 
 # Testbench, coverage and mutants on the RTL, at both levels
 ci-function:

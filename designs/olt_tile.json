@@ -69,7 +69,8 @@
       "+test=enable",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=regmap"
+      "+test=regmap",
+      "+test=rates"
     ],
     "instance": "dut.g_tile[4].u_tile"
   },

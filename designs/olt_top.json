@@ -46,7 +46,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=two_channel", "+test=idle", "+test=ticks", "+test=backpressure",
-                 "+test=underrun", "+test=enable", "+test=reset_core", "+test=reset_reg", "+test=regmap"]
+                 "+test=underrun", "+test=enable", "+test=reset_core", "+test=reset_reg", "+test=regmap", "+test=rates"]
   },
   "spec": "doc/spec.rst",
   "model": "model/olt_model.py",

@@ -102,7 +102,7 @@ with its CORDIC and unwrap, and the dump ring. It computes its eight-phase,
 sine, cosine and arctangent tables from their formulas at import and fails if
 they differ from the specification's. ``model/test_model.py`` tests it.
 
-``model/make_cases.py`` builds the ten cases from a synthetic E5 signal of one
+``model/make_cases.py`` builds the eleven cases from a synthetic E5 signal of one
 satellite per channel (the model's own code generators, Doppler with a rate,
 and a residual against the host's model so that the phases wrap), with
 Gaussian noise, quantized to 4 bits. It reruns each case at six timing corners
@@ -110,7 +110,7 @@ within the windows that the specification leaves open, and refuses a case
 whose expected output differs between them.
 
 The generator also keeps a coverage account and exits with an error, naming
-each gap, unless the ten runs together cover these items:
+each gap, unless the eleven runs together cover these items:
 
 * every channel through primary-code rollovers both in mid-run and on its
   start sample, with each secondary code wrapping and stepping in both places
@@ -260,7 +260,7 @@ low.
      - as every run
      - 13 register resets, five from stimulus lines and eight from kind 5
        operations, asserted and released with ``test_mode`` low
-   * - the other eight
+   * - the other nine
      - as every run
      - none
 
@@ -326,6 +326,13 @@ Runs
      - reset values and access types of every register, reserved addresses,
        tile registers and model memory
      -
+   * - ``rates``
+     - two channels on large rate words of both signs, whose lower frequency
+       halves carry or borrow every few samples, so the carries into the
+       upper halves and bit 0 of the code frequency's lower half reach the
+       records; ``tests/model/rates_faults.py`` shows with the model that
+       each of these faults changes the expected words
+     - DR-23, DR-24
 
 Checks
 ------

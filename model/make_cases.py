@@ -188,6 +188,7 @@ PLACEMENTS = {
     "reset_core": {0: Placement(1234, 11, 5), 1: Placement(6000, 3, 88), 4: Placement(10000, 0, 70)},
     "reset_reg": {0: Placement(10000, 9, 37), 3: Placement(9980, 0, 99), 4: Placement(3000, 6, 150)},
     "regmap": {2: Placement(TAG, 10, 36), 3: Placement(8000, 5, 81)},
+    "rates": {0: Placement(2345, 6, 17, drift=2500.0), m.NUM_TILES - 1: Placement(8765, 3, 70, drift=-1800.0)},
 }
 
 # Carrier at rest for the first epoch after a channel's first start. The model's frequency word is minus the
@@ -197,6 +198,18 @@ PLACEMENTS = {
 # near the turn that decides the table index.
 TURN_RATE = 0x55555555
 TURNS = {"regmap": {3: 250}}
+
+# Rate words of the case "rates", as (carrier, code), taken in turn at each model load of a channel. They carry or
+# borrow out of the lower frequency halves every few samples, so that the upper halves' clock gates open often.
+# Seven steps of either code rate end a few units past a multiple of 2^32 (3 units for RATE_UP, 1 for RATE_DOWN), so
+# the lower half is back near zero every seventh sample and dropping its bit 0 delays the carry there by a sample.
+# Both channels carry a code rate error, so that their replicas cross subcarrier edges within the run, where a lag
+# of a few units can show.
+RATE_UP = (0x6DB6DB6D, 0x24924925)
+RATE_DOWN = (0x92492493, 0xB6DB6DB7)
+RATES = {"rates": {0: (RATE_DOWN, RATE_UP), m.NUM_TILES - 1: (RATE_UP, RATE_DOWN)}}
+# largest move of a start fraction, 2^-12 chip
+NUDGE_LIMIT = 1 << 20
 
 
 # Values filled in after the first pass
@@ -304,6 +317,39 @@ def phase_track(frequency, rate, count):
     return track
 
 
+def code_track(loads, count, drop_bit=False):
+    """Early code phase of each sample after a start at phase 0, in units of 2^-32 chip, as the NCO steps it.
+
+    loads maps a sample, counted from the start, to the code frequency and rate words loaded with it. With
+    drop_bit the lower frequency half loses its bit 0 at the adder's input.
+    """
+    position = 0
+    frequency = 0
+    rate = 0
+    track = []
+    for n in range(count):
+        if n in loads:
+            frequency = loads[n][0] << 32
+            rate = m.sext(loads[n][1], 32)
+        track.append(position)
+        position += frequency >> 32
+        if drop_bit:
+            frequency &= ~1
+        frequency += rate
+        if not 0 <= frequency < 1 << 64:
+            raise m.Refused(f"code frequency leaves 0 to 1 chip per sample {n + 1} samples after the start")
+    return track
+
+
+def code_phases(position, spacing):
+    """Chip, prompt and late borrows and early, prompt and late eighths at an early code phase."""
+    fraction = position & m.M32
+    prompt = fraction - spacing
+    late = prompt - spacing
+    return (position >> 32, prompt >> 32, late >> 32, (12 * fraction) >> 32,
+            (12 * (prompt & m.M32)) >> 32, (12 * (late & m.M32)) >> 32)
+
+
 def valid_pattern(length, rng):
     valid = [0] * length
     phase = rng.random()
@@ -338,6 +384,7 @@ class Case:
         self.satellites = {t: all_satellites[t] for t in channels}
         self.placements = PLACEMENTS.get(name, {})
         self.turns = TURNS.get(name, {})
+        self.rates = RATES.get(name, {})
         self.coverage = None
         self.enable = 0
 
@@ -517,6 +564,8 @@ class Case:
             words.values = words.satellite.model_words(end_sample if words.sample is None else words.sample)
         for t, step in self.turns.items():
             self.turn_carrier(first, t, step)
+        for t, rates in self.rates.items():
+            self.set_rates(first, t, rates)
 
     def turn_carrier(self, first, channel, step):
         """Set a channel's start phase and first carrier words so that its phase turns at a table boundary."""
@@ -553,6 +602,55 @@ class Case:
         words[0].values[:2] = [frequency, TURN_RATE]
         print(f"  channel {channel}: carrier turns after {track.index(min(track))} samples, where bit 1 of "
               f"the rate decides {best} table indices")
+
+    def set_rates(self, first, channel, rates):
+        """Give a channel's model loads the case's rate words in turn, and move its start fraction so that
+        dropping bit 0 of the lower code frequency half changes the early, prompt or late replica."""
+        starts = [sample for t, cycle, sample, tag in first.starts if t == channel]
+        if not starts:
+            raise m.Refused(f"channel {channel} never starts, so its rate words are never loaded")
+        start = starts[0]
+        config = next(c for c in self.configs.values() if c.channel == channel and c.sample == start)
+        words = sorted((w for w in self.slots.values() if w.channel == channel and w.sample is not None),
+                       key=lambda w: w.sample)
+        for n, slot in enumerate(words):
+            slot.values[1], slot.values[3] = rates[n % len(rates)]
+
+        # follow the early phase up to the last boundary, whose records are the last compared
+        end = sum(self.valid[:first.boundaries[-1][0]])
+        loads = {slot.sample - start: slot.values[2:] for slot in words if slot.sample < end}
+        track = code_track(loads, end - start)
+        dropped = code_track(loads, end - start, drop_bit=True)
+        lag = max(a - b for a, b in zip(track, dropped))
+        if not lag:
+            raise m.Refused(f"bit 0 of channel {channel}'s lower code frequency half never reaches its upper half")
+
+        # Put an edge of the replica's phases between the two early phases of one sample, nearest first. The
+        # edges lie at the twelfths of a chip, shifted by the spacing once for the prompt and twice for the late.
+        spacing = self.satellites[channel].spacing
+        fraction = config.values[m.CODE_FRAC]
+        edges = {(-((-k << 32) // 12) + spacing * s) & m.M32 for k in range(12) for s in range(3)}
+        moves = []
+        for n, (a, b) in enumerate(zip(track, dropped)):
+            if a != b:
+                here = (fraction + a) & m.M32
+                for edge in edges:
+                    move = m.sext((edge - here + (a - b) // 2) & m.M32, 32)
+                    if abs(move) <= NUDGE_LIMIT and 0 <= fraction + move <= m.M32:
+                        moves.append((abs(move), move))
+        for _, move in sorted(moves):
+            changed = [n for n, (a, b) in enumerate(zip(track, dropped))
+                       if code_phases(fraction + move + a, spacing) != code_phases(fraction + move + b, spacing)]
+            if changed:
+                break
+        else:
+            raise m.Refused(f"no start fraction within {NUDGE_LIMIT} units lets bit 0 of channel {channel}'s code "
+                            f"frequency move an edge of its replica")
+        config.values[m.CODE_FRAC] = fraction + move
+        samples = ", ".join(str(n) for n in changed)
+        print(f"  channel {channel}: without bit 0 of the lower code frequency half the early phase falls up to {lag} "
+              f"units behind; the start fraction moves {move:+d} units, so that the lag moves a replica edge at "
+              f"sample{'s' if len(changed) > 1 else ''} {samples} after the start")
 
     def windows(self, reference):
         """Boundaries that fall inside the uncertainty window of a traffic operation."""
@@ -1182,6 +1280,21 @@ def case_regmap():
     return case
 
 
+def case_rates():
+    last = m.NUM_TILES - 1
+    case = Case("rates", 20000, 21, channels=(0, last))
+    standard_setup(case, (0, last), 6, 1800)
+    boundary = case.mark(case.next_valid(FIRST_TICK))
+    for _ in range(3):
+        boundary, cause = case.boundary_after(boundary)
+    end = boundary + 1600
+    case.read(end - 120, m.EPOCH_COUNT, expect=4)
+    case.read(end - 120, m.CHAN_RUNNING, expect=1 | 1 << last)
+    case.read(end - 120, m.UNDERRUN, expect=0)
+    case.trim(end)
+    return case
+
+
 # Coverage account over the runs
 
 CODES = ["E5a-I", "E5a-Q", "E5b-I", "E5b-Q"]
@@ -1280,7 +1393,7 @@ class Account:
 
 
 BUILDERS = [case_workload, case_two_channel, case_idle, case_ticks, case_backpressure, case_underrun,
-            case_enable, case_reset_core, case_reset_reg, case_regmap]
+            case_enable, case_reset_core, case_reset_reg, case_regmap, case_rates]
 
 
 def main():

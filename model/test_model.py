@@ -291,6 +291,45 @@ def test_coverage():
     print("  fast replica: every secondary chip changes at the second code end")
 
 
+# Rate words that reach the upper frequency halves
+
+def even_code_rate(mc):
+    case = mc.Case("bad_rates", 9000, 6, channels=(0,))
+    case.rates = {0: ((mc.RATE_UP[0], mc.RATE_UP[1] - 1),)}
+    mc.standard_setup(case, (0,), 4, 1400)
+    boundary = case.mark(case.next_valid(300))
+    case.mark(case.next_valid(boundary + 3400))
+    return case
+
+
+def test_rates():
+    import make_cases as mc
+    print("code rate words of the rates case")
+
+    # check that the generator's code track steps as the tile's code NCO does
+    word = round(2 ** 32 / 6)
+    for name, (_, rate) in (("up", mc.RATE_UP), ("down", mc.RATE_DOWN)):
+        tile = m.Tile(0)
+        tile.regs[m.CODE_FRAC] = 0
+        tile.regs[m.CODE_CHIP] = 0
+        tile.shadow = [0, 0, word, rate]
+        tile.start()
+        tile.load()
+        track = mc.code_track({0: (word, rate)}, 1800)
+        dropped = mc.code_track({0: (word, rate)}, 1800, drop_bit=True)
+        for n, position in enumerate(track):
+            assert position == (tile.chip << 32) + tile.frac, f"rate 0x{rate:08X}: track leaves the tile at {n}"
+            tile.sample(0)
+
+        # check that without bit 0 the carry comes a sample late every seventh sample
+        lags = [a - b for a, b in zip(track, dropped)]
+        assert lags[1:] == [(n - 1) // 7 for n in range(1, len(lags))], f"rate 0x{rate:08X}: lags {lags[:16]}"
+        print(f"  rate {name} 0x{rate:08X}: track follows the tile; without bit 0 the early phase falls "
+              f"{lags[-1]} units behind in {len(lags)} samples")
+
+    expect_refusal("even code rate word", even_code_rate)
+
+
 def main():
     test_tables()
     test_prompt()
@@ -298,6 +337,7 @@ def main():
     test_cordic()
     test_refusals()
     test_coverage()
+    test_rates()
     print("all model tests passed")
     return 0
 
