@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 4
 
 SIM_DIR := $(BUILD)/sim
-SIM_RUNS := workload two_channel idle ticks backpressure underrun enable reset_core reset_reg regmap
+SIM_RUNS := workload two_channel idle ticks backpressure underrun enable reset_core reset_reg regmap rates
 SIM_PERIOD_NS := 7.142
 
 # Kit models for the RTL's cell and SRAM instances
@@ -29,7 +29,7 @@ SIM_BENCH_FILES := tb/olt_bench_pkg.sv tb/reg_host.sv tb/dump_monitor.sv tb/epoc
 
 # Clock-gate probe, bound into the testbench by the RTL's names; the netlist
 # runs take their own probe from tests/netlist
-SIM_PROBE_FILES := tb/gate_watch.sv tb/gate_probe.sv
+SIM_PROBE_FILES := tb/gate_watch.sv tb/fine_gate_watch.sv tb/gate_probe.sv
 
 # Take the SRAM models without their timing checks, which report false hold violations at zero delay
 SIM_POPPY_DEFINES := -DFUNCTIONAL
