@@ -502,13 +502,24 @@ proof reads a copy in which ``|->`` is written as a Boolean implication,
 which means the same for these single-cycle properties.
 
 The assertions check each enable against the logic that computes the new
-value, not the gate cell, its wiring or the register behind it. A gate wired
-to the wrong enable, or the chip gate's enable in ``olt_tile``, is left to
-the testbench's comparison of every record with the model, and to the
-equivalence proof of the netlists. The primary code registers, secondary
-indices and code history behind the chip gate have no assertion of their
-own. Each holds its value in its RTL when neither the chip advances nor the
-channel starts.
+value, not the gate cell, its wiring or the register behind it. Because the
+hold multiplexers stay, a gate that opens too often loads the value its
+registers hold, so no record can show it. The clock-gate probe therefore
+also watches all 27 fine gates of every tile (``tb/fine_gate_watch.sv``,
+bound in by ``tb/gate_probe.sv``). It computes each gate's need from the
+design's data signals, never from the enable net: the low adder's carry, the
+term's sign and the clear for an upper half, the load, the lower frequency
+carry and the rate's sign for a model gate, and the chip advance and start
+tag for the chip gate. With ``test_mode`` and ``scan_en`` low, a gate must
+pass an edge of its clock exactly when its need holds, and the run fails on
+an unneeded or a missing edge. Each run prints, for every tile, for example
+``gates: tile 0, fine gates passed 10828 needed edges, 0 unneeded, 0
+missing`` in ``workload``. On copies of the RTL with an upper-half enable, its
+clear term, its gate's test enable or a model enable held at 1, or with the
+chip enable without its start term, the workload run fails through the probe
+in both simulators. The primary code registers, secondary indices and code
+history behind the chip gate have no assertion of their own. Each holds its
+value in its RTL when neither the chip advances nor the channel starts.
 
 Epoch rule and epoch time
 -------------------------
