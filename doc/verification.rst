@@ -327,7 +327,7 @@ Runs
        tile registers and model memory
      -
    * - ``rates``
-     - two channels on large rate words of both signs, whose lower frequency
+     - all five channels on large rate words of both signs, whose lower frequency
        halves carry or borrow every few samples, so the carries into the
        upper halves and bit 0 of the code frequency's lower half reach the
        records; ``tests/model/rates_faults.py`` shows with the model that

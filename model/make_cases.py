@@ -188,7 +188,9 @@ PLACEMENTS = {
     "reset_core": {0: Placement(1234, 11, 5), 1: Placement(6000, 3, 88), 4: Placement(10000, 0, 70)},
     "reset_reg": {0: Placement(10000, 9, 37), 3: Placement(9980, 0, 99), 4: Placement(3000, 6, 150)},
     "regmap": {2: Placement(TAG, 10, 36), 3: Placement(8000, 5, 81)},
-    "rates": {0: Placement(2345, 6, 17, drift=2500.0), m.NUM_TILES - 1: Placement(8765, 3, 70, drift=-1800.0)},
+    "rates": {0: Placement(2345, 6, 17, drift=2500.0), 1: Placement(6100, 2, 44, drift=-2100.0),
+              2: Placement(1500, 9, 91, drift=2300.0), 3: Placement(9200, 4, 23, drift=-2600.0),
+              4: Placement(8765, 3, 70, drift=-1800.0)},
 }
 
 # Carrier at rest for the first epoch after a channel's first start. The model's frequency word is minus the
@@ -203,11 +205,11 @@ TURNS = {"regmap": {3: 250}}
 # borrow out of the lower frequency halves every few samples, so that the upper halves' clock gates open often.
 # Seven steps of either code rate end a few units past a multiple of 2^32 (3 units for RATE_UP, 1 for RATE_DOWN), so
 # the lower half is back near zero every seventh sample and dropping its bit 0 delays the carry there by a sample.
-# Both channels carry a code rate error, so that their replicas cross subcarrier edges within the run, where a lag
-# of a few units can show.
+# Every channel carries a code rate error, so that its replica crosses subcarrier edges within the run, where a lag
+# of a few units can show. All five run, because the top's mutants sit in one tile each.
 RATE_UP = (0x6DB6DB6D, 0x24924925)
 RATE_DOWN = (0x92492493, 0xB6DB6DB7)
-RATES = {"rates": {0: (RATE_DOWN, RATE_UP), m.NUM_TILES - 1: (RATE_UP, RATE_DOWN)}}
+RATES = {"rates": {t: ((RATE_DOWN, RATE_UP) if t % 2 == 0 else (RATE_UP, RATE_DOWN)) for t in range(m.NUM_TILES)}}
 # largest move of a start fraction, 2^-12 chip
 NUDGE_LIMIT = 1 << 20
 
@@ -1281,15 +1283,15 @@ def case_regmap():
 
 
 def case_rates():
-    last = m.NUM_TILES - 1
-    case = Case("rates", 20000, 21, channels=(0, last))
-    standard_setup(case, (0, last), 6, 1800)
+    channels = tuple(range(m.NUM_TILES))
+    case = Case("rates", 20000, 21, channels=channels)
+    standard_setup(case, channels, 6, 1800)
     boundary = case.mark(case.next_valid(FIRST_TICK))
     for _ in range(3):
         boundary, cause = case.boundary_after(boundary)
     end = boundary + 1600
     case.read(end - 120, m.EPOCH_COUNT, expect=4)
-    case.read(end - 120, m.CHAN_RUNNING, expect=1 | 1 << last)
+    case.read(end - 120, m.CHAN_RUNNING, expect=(1 << m.NUM_TILES) - 1)
     case.read(end - 120, m.UNDERRUN, expect=0)
     case.trim(end)
     return case
