@@ -28,10 +28,10 @@ Tile
 ----
 
 The tile's flow sizes the tile from its scanned, synthesized cell area and
-the growth that the first full pass measured from that netlist to the routed
-tile, 7.5% (335,891 to 361,040 um2). The die is
-335,891 x 1.075 / 0.58 = 622,557 um2, rounded down to whole sites and rows,
-which gives 658.56 x 941.22 um (619,851 um2) at an aspect of 1.434. The
+the growth that the first full pass measured from the scanned netlist to the
+routed tile, 7.5% (335,891 to 361,040 um2). The die is
+335,374 x 1.075 / 0.58 = 621,598 um2, rounded down to whole sites and rows,
+which gives 658.08 x 941.22 um (619,398 um2) at an aspect of 1.434. The
 aspect is chosen for the L. The two rows of tiles and a band of at least
 140 um must fit the L's height of about 2,030 um, so the tile can be at most
 945 um high, and the tallest tile is the narrowest, which leaves the widest
@@ -93,17 +93,17 @@ The outline follows from the areas of the first full pass, which the RTL
 freeze fixed, and the same steps run in ``flow/top/floorplan.tcl`` on every
 netlist:
 
-#. The L holds the five tiles, 5 x 619,851 um2, and the top's cells and SRAMs
-   at 52%. The top's cells are its scanned netlist, 234,584 um2, grown by the
+#. The L holds the five tiles, 5 x 619,398 um2, and the top's cells and SRAMs
+   at 52%. The top's cells are its scanned netlist, 234,916 um2, grown by the
    18.7% that the first pass measured to the routed top (278,405 um2), which
-   gives 278,451 um2. With the SRAMs' 571,428 um2 the top needs
-   849,879 / 0.52 = 1,634,383 um2, and the L 4,733,631 um2.
+   gives 278,845 um2. With the SRAMs' 571,428 um2 the top needs
+   850,273 / 0.52 = 1,635,140 um2, and the L 4,732,130 um2.
 #. The notch takes 0.40 x 0.45 = 18% of the bounding box, so the box is
-   4,733,631 / 0.82 = 5,772,721 um2.
-#. The width is the square root of 1.4 times the box, 2,842.9 um, rounded up
-   to the site width (0.48 um), which gives 2,843.04 um. The height is the
+   4,732,130 / 0.82 = 5,770,890 um2.
+#. The width is the square root of 1.4 times the box, 2,842.4 um, rounded up
+   to the site width (0.48 um), which gives 2,842.56 um. The height is the
    width over 1.4, rounded up to the row height (3.78 um), 2,033.64 um. The box
-   is 5,781,720 um2, under the outline goal of 5,790,000 um2. Rounding up keeps
+   is 5,780,744 um2, under the outline goal of 5,790,000 um2. Rounding up keeps
    the top at or under 52% by the derivation's own figures.
 #. The notch is 40% of the width and 45% of the height, rounded to the grid,
    1,137.12 x 914.76 um.
@@ -116,16 +116,16 @@ netlist:
 
    * - item
      - um2
-   * - bounding box, 2,843.04 x 2,033.64
-     - 5,781,720
+   * - bounding box, 2,842.56 x 2,033.64
+     - 5,780,744
    * - L, the box less the notch
-     - 4,741,528
+     - 4,740,552
    * - five tiles
-     - 3,099,249
+     - 3,096,990
    * - the top's share
-     - 1,642,279
+     - 1,643,562
    * - the top's cells, scanned netlist and tie cells, at the floorplan
-     - 244,599
+     - 244,931
    * - SRAMs
      - 571,428
    * - utilization at the floorplan, and with 18.7% growth
@@ -147,11 +147,11 @@ column needs a pocket of at least about 800 um and channels that open into
 the band.
 
 * The north row stands against the east edge, its three tiles 4.80 um apart.
-  It ends 857.76 um from the west edge, and that pocket, above the notch,
+  It ends 858.72 um from the west edge, and that pocket, above the notch,
   holds the SRAM column. The column stands on the notch, so its lowest
   channel opens into the band over its whole height.
 * The south row starts after the 40.32 um sample strip beside the notch and
-  ends 343.68 um short of the east edge. That pocket under the band's east
+  ends 344.16 um short of the east edge. That pocket under the band's east
   end holds the register port's front end, beside its pins.
 * The tiles' edges that face the band lie on the global router's gcell grid
   (7.2 um). The north row therefore ends 5.22 um below the north edge and the
@@ -179,28 +179,28 @@ Coordinates are the lower left and upper right corners in um.
    * - N0
      - ``g_tile[0].u_tile``
      - N
-     - 857.76, 1,087.20
-     - 1,516.32, 2,028.42
+     - 858.72, 1,087.20
+     - 1,516.80, 2,028.42
    * - N1
      - ``g_tile[1].u_tile``
      - N
-     - 1,521.12, 1,087.20
+     - 1,521.60, 1,087.20
      - 2,179.68, 2,028.42
    * - N2
      - ``g_tile[2].u_tile``
      - N
      - 2,184.48, 1,087.20
-     - 2,843.04, 2,028.42
+     - 2,842.56, 2,028.42
    * - S0
      - ``g_tile[3].u_tile``
      - FS
      - 1,177.44, 1.98
-     - 1,836.00, 943.20
+     - 1,835.52, 943.20
    * - S1
      - ``g_tile[4].u_tile``
      - FS
-     - 1,840.80, 1.98
-     - 2,499.36, 943.20
+     - 1,840.32, 1.98
+     - 2,498.40, 943.20
 
 The floorplan takes 4 to 6 tiles. A sixth tile takes the place S2, east of
 S1, and with four tiles N0 is left out as well, which widens the SRAM pocket.
@@ -228,32 +228,32 @@ the notch and the highest faces a strip under the dump pins at the north edge.
    * - carrier model
      - ``u_mdl_feeder.u_mdl_carrier.u_macro``
      - N
-     - 36.48, 997.92
+     - 36.96, 997.92
      - the channel over the notch
    * - code model
      - ``u_mdl_feeder.u_mdl_code.u_macro``
      - FS
-     - 36.48, 1,118.88
+     - 36.96, 1,118.88
      - channel A
    * - dump ring, bank 0
      - ``u_dump_ring.g_bank[0].u_ring.u_macro``
      - N
-     - 77.28, 1,323.00
+     - 77.76, 1,323.00
      - channel A
    * - dump ring, bank 1
      - ``u_dump_ring.g_bank[1].u_ring.u_macro``
      - FS
-     - 77.28, 1,462.86
+     - 77.76, 1,462.86
      - channel B
    * - dump ring, bank 2
      - ``u_dump_ring.g_bank[2].u_ring.u_macro``
      - N
-     - 77.28, 1,682.10
+     - 77.76, 1,682.10
      - channel B
    * - dump ring, bank 3
      - ``u_dump_ring.g_bank[3].u_ring.u_macro``
      - FS
-     - 77.28, 1,821.96
+     - 77.76, 1,821.96
      - north strip
 
 Channels and band
@@ -274,7 +274,7 @@ Channels and band
    * - band west of the inner corner
      - 172.44
    * - register pocket east of S1
-     - 343.68
+     - 344.16
    * - channel over the notch, under the carrier model
      - 83.16
    * - channel A, code model to bank 0
@@ -286,9 +286,9 @@ Channels and band
    * - back-to-back gaps
      - 2.18, 2.89, 2.89
    * - gaps beside the model SRAMs, west and east
-     - 36.48, 36.80
+     - 36.96, 37.28
    * - gaps beside the ring SRAMs, west and east
-     - 77.28, 77.65
+     - 77.76, 78.13
 
 A channel between tiles must never be wider than 40 um, and it carries none of
 the top's cells. Its rows are removed and a placement blockage covers it.
@@ -318,7 +318,7 @@ first floorplan and 74 um routed, so 75 to 85 um leaves room.
 The band carries the per-tile sample broadcast from the inner corner, the
 control bus and the dump return path. Measured along the wires' Manhattan
 path from the inner corner to the middle of each tile's pin edge, the
-broadcast runs 222 um to N0, 398 um to S0, 885 um to N1, 1,061 um to S1 and
+broadcast runs 223 um to N0, 398 um to S0, 886 um to N1, 1,061 um to S1 and
 1,549 um to N2. Each of these wires runs from a broadcast register to the
 tile's input register in one cycle of 7.142 ns.
 

@@ -11,17 +11,17 @@ registers are in the interface document (Hollandite-OLT interface), and the
 function in the specification (Hollandite-OLT specification).
 
 Figures that come from the layout are those of the final layout and its
-sign-off, the release run (run 16, commit 15e13c7).
+sign-off, the release run of release 1.1 (run 19).
 
 Placement
 ---------
 
-The block is L-shaped. Its bounding box is 2,843.04 x 2,033.64 um, and a
+The block is L-shaped. Its bounding box is 2,842.56 x 2,033.64 um, and a
 notch of 1,137.12 x 914.76 um is cut from its southwest corner for the
 front-end decimator. The die of the block is the L itself, so its rows, pins
 and grid lie inside the L, and the sample pins sit on the notch's inner edges.
 The corners of the L, in um from the bounding box's lower left, are
-(0, 914.76), (0, 2,033.64), (2,843.04, 2,033.64), (2,843.04, 0),
+(0, 914.76), (0, 2,033.64), (2,842.56, 2,033.64), (2,842.56, 0),
 (1,137.12, 0) and (1,137.12, 914.76).
 
 Place the block in orientation N, in which it was laid out and signed off.
@@ -41,29 +41,47 @@ Supply
 The block's supply pins are horizontal TopMetal2 stripes, 6 um wide, VDD and
 VSS alternating every 37.8 um, 27 of each net. In the east arm, below the
 notch's top edge, they run from x = 1,139.12 um (the notch's inner edge) to
-x = 2,838.24 um. Above it they run the full width, from x = 4.80 um to
-x = 2,838.24 um.
+x = 2,837.76 um. Above it they run the full width, from x = 4.80 um to
+x = 2,837.76 um.
 
 Feed every stripe at both ends: at the east edge, and at the west edge or,
 in the east arm, at the notch's inner edge. Sign-off's drop analysis took the
 current in at these ends, 3 um inside each, and the drop figures below hold
 only for a supply fed that way.
 
-.. list-table:: Supply of the block (run 16)
+.. list-table:: Supply of the block (run 19)
    :header-rows: 1
 
    * - figure
      - value
+   * - current at full load, typical corner (1.20 V, 25 C)
+     - 32.25 mA (38.70 mW)
+   * - current at full load, fast corner (1.32 V, -40 C), where it is highest
+     - 35.91 mA (47.40 mW)
+   * - current in idle, typical and fast corner
+     - 1.99 mA, 2.22 mA
    * - power in the workload, typical corner (sign-off's figure)
-     - 37.66 mW
-   * - current at 1.20 V
-     - 31.4 mA
+     - 47.06 mW
+   * - current at 1.20 V from sign-off's figure
+     - 39.2 mA
+   * - current at the fast corner from sign-off's figure, estimate
+     - 43.7 mA
    * - static drop inside each tile, worst rail
-     - 0.018% (0.214 mV)
+     - 0.030% (0.361 mV)
    * - static drop in the top, worst rail
-     - 0.092% (1.11 mV)
+     - 0.115% (1.38 mV)
    * - drop allowed per rail: the top, each tile, the whole block
      - 1.5%, 1.5%, 3%
+
+The first three rows are measured by ``make power``, SRAMs included, on the
+final netlists with sign-off's parasitics. Sign-off's figure for the block
+counts each tile at the 8.40 mW of the tile's own sign-off, above the 7.00 mW
+that ``make power`` measures for the tile that draws the most. The two timers
+evaluate the flops' internal power differently, and sign-off's evaluation is
+the higher. Size the chip's supply on sign-off's figure, which gives 39.2 mA
+at 1.20 V. The 43.7 mA at the fast corner is an estimate, sign-off's current
+scaled by the ratio of the fast to the typical current that ``make power``
+measures.
 
 The block takes the whole 3% per rail that the requirements allow: 1.5% in the
 top, from its TopMetal2 pins to every cell and macro pin, and 1.5% inside each
@@ -75,7 +93,7 @@ Pins
 ----
 
 Horizontal edges carry their pins on Metal2 and vertical edges on Metal3.
-Positions are in um from the bounding box's lower left (run 16), and the
+Positions are in um from the bounding box's lower left (run 19), and the
 abstract gives the exact place of each pin.
 
 .. list-table::
@@ -96,11 +114,11 @@ abstract gives the exact place of each pin.
    * - east
      - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``epoch_tick``
      - Metal3
-     - x = 2,843.04, y = 981 to 1,068
+     - x = 2,842.56, y = 979 to 1,064
    * - north
      - ``dump_data``, ``dump_valid``, ``dump_last``, ``dump_ready``
      - Metal2
-     - y = 2,033.64, x = 248 to 727
+     - y = 2,033.64, x = 245 to 725
    * - west
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - Metal3
@@ -115,7 +133,7 @@ The latency below is the clock tree's delay from the block's clock port to
 the mean of its port registers, as sign-off measured it on the final layout.
 The port budgets count from that arrival.
 
-.. list-table:: Clocks (run 16)
+.. list-table:: Clocks (run 19)
    :header-rows: 1
 
    * - clock
@@ -129,19 +147,19 @@ The port budgets count from that arrival.
      - 140 MHz (7.142 ns)
      - 25 MHz
      - 0.215 ns, 0.05 ns
-     - 2.21 ns
-     - 1.41 ns
-     - 0.96 ns
+     - 2.39 ns
+     - 1.54 ns
+     - 1.05 ns
    * - ``clk_reg``
      - 50 MHz (20 ns)
      - 25 MHz
      - 0.6 ns, 0.05 ns
-     - 0.87 ns
-     - 0.54 ns
-     - 0.35 ns
+     - 1.01 ns
+     - 0.67 ns
+     - 0.48 ns
 
-The clock reaches the registers of the top within 0.35 ns of each other at
-the slow corner, and the tiles' clock pins, whose own trees add 1.38 ns,
+The clock reaches the registers of the top within 0.44 ns of each other at
+the slow corner, and the tiles' clock pins, whose own trees add 1.56 ns,
 that much earlier.
 
 Port budgets
@@ -206,7 +224,7 @@ at its clock port. The table gives one port of each group at the corner that
 binds it, for an input transition of 0.1 ns and 20 fF on each output, with
 the clock-to-output delays derated by 5% as described under Views.
 
-.. list-table:: Timing at the pins from the hand-off views (run 16)
+.. list-table:: Timing at the pins from the hand-off views (run 19)
    :header-rows: 1
 
    * - port
@@ -214,45 +232,48 @@ the clock-to-output delays derated by 5% as described under Views.
      - hold, fast
      - clock to output, slow (late) and fast (early)
    * - ``smp_valid``
-     - 0.707 ns
-     - 0.520 ns
+     - 0.564 ns
+     - 0.593 ns
      -
    * - ``epoch_tick``
-     - -0.875 ns
-     - 0.569 ns
+     - -1.259 ns
+     - 0.746 ns
      -
    * - ``dump_ready``
-     - 0.357 ns
-     - 0.713 ns
+     - 0.073 ns
+     - 0.728 ns
      -
    * - ``reg_req``
-     - 0.006 ns
-     - 0.122 ns
+     - -0.204 ns
+     - 0.213 ns
      -
    * - ``reg_wdata[0]``
-     - 0.130 ns
-     - 0.090 ns
+     - -0.120 ns
+     - 0.276 ns
      -
    * - ``dump_valid``
      -
      -
-     - 3.850 ns, 1.408 ns
+     - 3.804 ns, 1.402 ns
    * - ``dump_data[0]``
      -
      -
-     - 3.917 ns, 1.406 ns
+     - 3.823 ns, 1.412 ns
    * - ``reg_ack``
      -
      -
-     - 1.508 ns, 0.590 ns
+     - 1.840 ns, 0.708 ns
    * - ``reg_rdata[0]``
      -
      -
-     - 1.482 ns, 0.556 ns
+     - 1.681 ns, 0.705 ns
 
 Flat timing of the same paths with sign-off's parasitics agrees with the
-derated views within 1 ps at every one of these pins, at both corners (run
-14, in the run record "Timing views against flat timing").
+derated views within 1 ps at every one of these pins, at both corners, except
+for the setup of ``smp_valid``, where the view asks 5 ps less than flat timing
+at the slow corner and 6 ps less at the fast one (run 19). The comparison
+allows a view at most 10 ps of optimism, and its method is in the run record
+"Timing views against flat timing".
 
 Resets
 ------
@@ -302,7 +323,7 @@ Scan
 Full scan covers every flop of the block in 13 chains. The chains stay within
 one clock domain and no chain ends on a synchronizer's first stage, so the
 tester may drive both clocks from one source in shift. The lengths below were
-traced through the final netlists of run 16.
+traced through the final netlists of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +424,7 @@ variation that the block was signed off with, set as
 ``set_timing_derate -cell_delay`` (0.95 early, 1.05 late) on the block's
 instance or on the whole design. The views' setup and hold checks already
 hold these derates, but their clock-to-output delays do not. The derates
-alone move the latest output at the slow corner by up to 0.187 ns (run 16).
+alone move the latest output at the slow corner by up to 0.182 ns (run 19).
 Do not derate the checks again.
 
 The constraint files give the port budgets against a register of the block

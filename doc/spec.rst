@@ -515,23 +515,22 @@ floorplan).
 RTL freeze
 ----------
 
-The RTL is frozen from commit c382ed4 on, after the first full pass took
-both levels to GDS and sign-off. From there on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit, and a change
-to a routed design is made by an ECO. One change followed: the model
-feeder's clock gate had been held open whenever any channel was enabled,
-which put the two-channel power at 45.2% of full load on the derived
+The RTL is frozen from commit c382ed4 on, after the first full pass took both
+levels to GDS and sign-off. From there on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit, and a change asked
+for on a routed design is made by an ECO. Two changes followed. For release
+1.0 the model feeder's clock gate had been held open whenever any channel was
+enabled, which put the two-channel power at 45.2% of full load on the derived
 floorplan (run "Layout and sign-off of the derived floorplan"). It now opens
-only for the feeder's accesses, and the shadow-loaded flags, which must see
-a tile take its words in any cycle, run on the ungated clock. For release
-1.1 the tile's registers that change on only some samples got clock gates of
-their own (see "Clocks, resets and test"), because they held a third of the
-tile's flop and clock-tree power at full load (run "Full-load power
-breakdown"). The outline
-follows from that pass's areas: the tile at 58% of its placed, scanned and
-repaired cell area (361,040 um2), at most 623,000 um2, and the top's cells and
-SRAMs at 52% of what five tiles leave, in an L whose bounding box is at most
-5,790,000 um2. Both bounds stand in the sign-off limits as goals, and the
+only for the feeder's accesses, and the shadow-loaded flags, which must see a
+tile take its words in any cycle, run on the ungated clock. For release 1.1
+the tile's registers that change on only some samples got clock gates of their
+own (see "Clocks, resets and test"), because they held a third of the tile's
+flop and clock-tree power at full load (run "Full-load power breakdown"). The
+outline follows from that pass's areas: the tile at 58% of its placed, scanned
+and repaired cell area (361,040 um2), at most 623,000 um2, and the top's cells
+and SRAMs at 52% of what five tiles leave, in an L whose bounding box is at
+most 5,790,000 um2. Both bounds stand in the sign-off limits as goals, and the
 floorplan derives its sizes from them (Hollandite-OLT floorplan).
 
 Sample pipeline
