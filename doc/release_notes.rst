@@ -1,5 +1,110 @@
-Hollandite-OLT release 1.0
-==========================
+Hollandite-OLT release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 lowers the block's standard-cell power at full load from
+46.87 mW to 38.67 mW (-17.5%), below the 39.8 mW asked for, with the same
+function, ports and targets as release 1.0. The release is commit 6b5a9a8
+and the documents that record its run (run 19), made by ``make signoff``,
+``make handoff`` and ``make view-check`` from a clean checkout of that
+commit. Release 1.0 stays buildable from its own commit, 15e13c7.
+
+What changed
+~~~~~~~~~~~~
+
+* The tile's registers that change on only some samples have clock gates of
+  their own, beside them (commit e25e348; specification, "Clocks, resets and
+  test"): the upper 17 bits of each accumulator, the chip state, and each
+  NCO's rate with the upper half of its frequency. The sums stay bit-exact.
+  Assertions in the RTL, a formal proof (``make formal-gating``) and a
+  clock-gate probe in the project's simulations check the gates. The
+  breakdown that chose them is run 17, the review of the change DR-22 to
+  DR-27.
+* The ports behave exactly as before, cycle for cycle: the testbench's ten
+  runs of release 1.0, its locked cases and its expected records are
+  unchanged and pass. A new case, ``rates``, gives the NCOs rates whose lower
+  frequency halves carry within a run.
+* Sign-off's power is taken over the steady window of the workload, through
+  the tile that draws the most, and ``make power`` holds sign-off's window
+  and tile figure to its own. The top's sign-off and drop analysis now count
+  each tile at 8.40 mW, not 6.73 mW.
+* ``make measure`` fails above 39.8 mW at full load, prints full load beside
+  release 1.0's figure, and gives the supply current at every corner. The
+  utilization measurement judges the final layout with the floorplan checks
+  in their final-layout form.
+* The top's clock tree keeps every SRAM's clock 0.2 ns ahead of its read
+  registers and no longer lifts an SRAM's pins onto a clock gate's output.
+* ``make signoff`` first checks that the sign-off configurations' supply
+  feed points are those of the layout's grid.
+
+Status
+~~~~~~
+
+The design is signed off: both levels give SIGNOFF PASS, lock check
+included, and all of the project's own measurements pass. One target of
+release 1.0 is missed, the mutation scores (below).
+
+.. list-table:: Sign-off of run 19
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``olt_tile``
+     - SIGNOFF PASS, 28 checks
+   * - ``olt_top``
+     - SIGNOFF PASS, 30 checks
+   * - the project's own measurements
+     - 5 of 5 pass: power, reset from X, scan shift, flat timing, utilization
+
+.. list-table:: Power against release 1.0 (typical corner, make power)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 16)
+     - release 1.1 (run 19)
+   * - full load
+     - 46.87 mW
+     - 38.67 mW
+   * - idle, share of full load
+     - 4.6%
+     - 6.2%
+   * - two channels, share of full load
+     - 43.3%
+     - 44.2%
+   * - supply current at full load, typical and fast corner
+     - 39.1 mA, not measured
+     - 32.3 mA, 35.9 mA
+
+The targets of the requirements and the figures measured against them are
+listed in the project's README (Hollandite-OLT, "Targets").
+
+Open items
+~~~~~~~~~~
+
+* Sign-off's mutation scores are lower than release 1.0's: 90.0% and 80% at
+  the tile and 90.0% and 95% at the top, against 96.7%, 90%, 93.3% and 95%.
+  The new survivors hold a fine clock gate open or change it only in test
+  mode, which no record can show and which sign-off's own proof does not
+  settle, and at the top the upper accumulator half's lost reset, which a
+  channel's start clears before any use. The project's gate probe fails the
+  three that hold a gate open, and the formal proof shows that an open gate
+  loads no change. The item stands in ``signoff/pending``.
+* The two-channel share is 0.8 points under its limit. The top's power that
+  runs whatever the channel count (its root clock tree, 1.03 mW, and the
+  sample feeder's state, 0.78 mW) was left for a later change.
+* Sign-off and the project's power measurement evaluate the flops' internal
+  power differently (8.40 against 7.00 mW for the tile that draws most). Which
+  is right was not settled. The integration guide sizes the supply on
+  sign-off's higher figure.
+* The items of release 1.0 below stand, except the lock check, which the
+  clean checkout of run 19 passed. The kit's extra DRC rules and the strict
+  antenna deck were run again on the release 1.1 layout (run 19). Density
+  rules were not run.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Hollandite-OLT, the open-loop tracker
 for the Galileo E5 AltBOC signal, as one hard block for IHP SG13G2 at
@@ -12,7 +117,7 @@ which ``make signoff`` and ``make handoff`` made from a clean checkout of
 that commit.
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the sources from which every view is built:
 
@@ -57,7 +162,7 @@ How to place, feed and time the block is in the integration guide
 (Hollandite-OLT integration).
 
 Status
-------
+~~~~~~
 
 The design is signed off: both levels give SIGNOFF PASS and all of the
 project's own measurements pass.
@@ -78,7 +183,7 @@ The targets of the requirements and the figures measured against them are
 listed in the project's README (Hollandite-OLT, "Targets").
 
 Open items
-----------
+~~~~~~~~~~
 
 * The lock check was not applicable in the clean clone, which has no locked
   limits beside it. The working tree's runs of the same limits pass it.

@@ -340,3 +340,36 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      -
      - 18_fine_gates_layout
+   * - 19
+     - 6b5a9a8
+     - tile, clean checkout
+     - SIGNOFF PASS, lock check included
+     - +0.615
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 361,289
+     - 19_release_1_1
+   * - 19
+     - 6b5a9a8
+     - top, clean checkout
+     - SIGNOFF PASS, lock check included
+     - +0.349
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 286,820
+     - 19_release_1_1
+   * - 19
+     - 6b5a9a8
+     - block, flat
+     - own measurements, 5 of 5 pass; full load 38.67 mW
+     - +0.344
+     - 0
+     - +0.076
+     -
+     -
+     -
+     - 19_release_1_1
