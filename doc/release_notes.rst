@@ -34,8 +34,10 @@ What changed
   release 1.0's figure, and gives the supply current at every corner. The
   utilization measurement judges the final layout with the floorplan checks
   in their final-layout form.
-* The top's clock tree keeps every SRAM's clock 0.2 ns ahead of its read
-  registers and no longer lifts an SRAM's pins onto a clock gate's output.
+* The top's clock tree asks for each SRAM's clock to lead its read
+  registers by 0.2 ns where the SRAM's subtree allows, repeats the pass, and
+  no longer lifts an SRAM's pins onto a clock gate's output. In run 19 every
+  SRAM leads by 0.25 ns or more after global routing.
 * ``make signoff`` first checks that the sign-off configurations' supply
   feed points are those of the layout's grid.
 
