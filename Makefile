@@ -82,3 +82,6 @@ include ci.mk
 
 # Sign-off and hand-off
 include signoff.mk
+
+# ECOs on the routed layouts
+include flow/eco.mk
