@@ -27,9 +27,9 @@ endif
 
 SIM_BENCH_FILES := tb/olt_bench_pkg.sv tb/reg_host.sv tb/dump_monitor.sv tb/epoch_tracker.sv tb/olt_tb.sv
 
-# Clock-gate probe, bound into the testbench by the RTL's names; the netlist
-# runs take their own probe from tests/netlist
-SIM_PROBE_FILES := tb/gate_watch.sv tb/fine_gate_watch.sv tb/gate_probe.sv
+# Clock-gate probe and bus watcher, bound into the testbench by the RTL's
+# names; the netlist runs take their own probe from tests/netlist
+SIM_PROBE_FILES := tb/gate_watch.sv tb/fine_gate_watch.sv tb/gate_probe.sv tb/ctl_bus_watch.sv
 
 # Take the SRAM models without their timing checks, which report false hold violations at zero delay
 SIM_POPPY_DEFINES := -DFUNCTIONAL
@@ -57,7 +57,7 @@ echo "$(1): $$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-.PHONY: sim sim-verilator sim-verilator-build $(SIM_RUNS:%=sim-%) $(SIM_RUNS:%=sim-verilator-%)
+.PHONY: sim sim-verilator sim-verilator-build $(SIM_RUNS:%=sim-%) $(SIM_RUNS:%=sim-verilator-%) ctl-bus-watch-case
 
 # Every run in the simulator, then the summary
 sim: $(SIM_RUNS:%=sim-%)
@@ -86,3 +86,25 @@ $(SIM_RUNS:%=sim-verilator-%): sim-verilator-%: $(SIM_DIR)/verilator/olt_tb
 	@echo "verilator: run $*"
 	@$< +test=$* +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/verilator/$*.log 2>&1 || true
 	@$(call sim_verdict,$(SIM_DIR)/verilator/$*.log,verilator $*)
+
+# One register unit driven with host writes one cycle apart and then back to
+# back. The bus watcher must report the second pair alone.
+CTL_BUS_CASE_FILES := tb/cells/sg13g2_slgcp_1.v rtl/common/olt_clock_gate.sv rtl/tile/carrier_table.sv \
+	rtl/tile/secondary_lookup.sv rtl/tile/tile_regs.sv tests/formal/tile_regs_r11.sv tests/formal/regs_unit.sv \
+	tb/olt_bench_pkg.sv tb/ctl_bus_watch.sv tests/bus/back_to_back_tb.sv
+CTL_BUS_CASE_LOG := $(SIM_DIR)/case/ctl_bus_watch.log
+
+ctl-bus-watch-case:
+	@mkdir -p $(SIM_DIR)/case
+	@echo "poppy: run the bus watcher on back-to-back host writes"
+	@poppy sim $(CTL_BUS_CASE_FILES) --top back_to_back_tb --threads 1 --cache $(SIM_DIR)/case/cache \
+		> $(CTL_BUS_CASE_LOG) 2>&1 || true
+	@grep -E '^(back_to_back|bus|BENCH FAIL)' $(CTL_BUS_CASE_LOG) | sed 's/^/  /' || true
+	@fired=$$(grep -c '^BENCH FAIL bus: ' $(CTL_BUS_CASE_LOG) || true); \
+	other=$$(grep '^BENCH FAIL' $(CTL_BUS_CASE_LOG) | grep -vc '^BENCH FAIL bus: ' || true); \
+	if [ "$$fired" = 1 ] && [ "$$other" = 0 ] && grep -q '^back_to_back: done' $(CTL_BUS_CASE_LOG); then \
+	  echo "ctl_bus_watch_case: the watcher fired once, on the back-to-back pair, as it must"; \
+	else \
+	  echo "ctl_bus_watch_case: FAIL: the watcher fired $$fired times, with $$other other failures, see $(CTL_BUS_CASE_LOG)"; \
+	  exit 1; \
+	fi
