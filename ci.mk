@@ -21,8 +21,9 @@ ci-function:
 	$(SIGNOFF) run signoff/olt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_top
 	$(SIGNOFF) run signoff/olt_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_tile
 
-# Proofs of the tile's fine clock gates, and the proof failing a broken one
-ci-formal: formal-gating formal-gating-case
+# Proofs of the tile's fine clock gates and register unit, each failing a
+# broken copy, and the bus watcher firing on back-to-back host writes
+ci-formal: formal-gating formal-gating-case formal-regs formal-regs-case ctl-bus-watch-case
 
 # Share of flops behind a clock gate, from the synthesized netlists
 ci-clock-gating: $(TILE_NETLIST) $(TOP_NETLIST)

@@ -1,7 +1,9 @@
-# Formal proofs of the fine clock gates
+# Formal proofs of the fine clock gates and of the register unit
 
 BUILD ?= build
 SBY ?= sby
+
+include tools/formal.mk
 
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_SBY := tests/formal/gating.sby
@@ -116,4 +118,49 @@ formal-gating-case:
 	fi; \
 	echo "formal_gating_case: the proof fails the broken enable, as it must"
 
-.PHONY: formal-gating formal-gating-case
+# Proof of the tile's register unit against release 1.1's, each inside the
+# tile's write and read gates
+
+FORMAL_REGS_SOURCES := rtl/common/olt_clock_gate.sv rtl/tile/carrier_table.sv rtl/tile/secondary_lookup.sv \
+	rtl/tile/tile_regs.sv tests/formal/tile_regs_r11.sv tests/formal/regs_unit.sv
+FORMAL_REGS_ARGS = --lib $(SLOW_LIB) --golden regs_unit_r11 --candidate regs_unit_r12 \
+	--clock clk_core --reset rst_n=0 --hold test_enable=0
+FORMAL_REGS_CASE_DIR := $(FORMAL_DIR)/regs_case
+
+formal-regs:
+	@mkdir -p $(FORMAL_DIR)
+	@echo "formal_regs: proving release 1.2's register unit against release 1.1's from reset"; \
+	start=$$(date +%s); \
+	status=0; \
+	$(RTL_EQUIVALENCE) $(FORMAL_REGS_ARGS) --work $(FORMAL_DIR)/regs --sources $(FORMAL_REGS_SOURCES) || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status != 0 ]; then \
+	  echo "formal_regs: FAIL in $${seconds} s, see $(FORMAL_DIR)/regs"; \
+	  exit 1; \
+	fi; \
+	echo "formal_regs: PASS in $${seconds} s, every output equal in every cycle after reset"
+
+# Open the code fraction's gate on a write to the carrier phase as well, and
+# demand that the proof catch it
+formal-regs-case:
+	@rm -rf $(FORMAL_REGS_CASE_DIR)
+	@mkdir -p $(FORMAL_REGS_CASE_DIR)/src
+	@sed "s/\(assign code_fraction_write *= *register_write && *\)bus_addr == 8'h01;/\1bus_addr[7:1] == 7'h00;/" \
+	  rtl/tile/tile_regs.sv > $(FORMAL_REGS_CASE_DIR)/src/tile_regs.sv; \
+	if cmp -s rtl/tile/tile_regs.sv $(FORMAL_REGS_CASE_DIR)/src/tile_regs.sv; then \
+	  echo "formal_regs_case: FAIL: found no write gate to break in rtl/tile/tile_regs.sv"; \
+	  exit 1; \
+	fi; \
+	echo "formal_regs_case: broke $$(grep -m 1 'assign code_fraction_write' $(FORMAL_REGS_CASE_DIR)/src/tile_regs.sv | sed 's/^ *//')"; \
+	start=$$(date +%s); \
+	status=0; \
+	$(RTL_EQUIVALENCE) $(FORMAL_REGS_ARGS) --work $(FORMAL_REGS_CASE_DIR)/work \
+	  --sources $(filter-out rtl/tile/tile_regs.sv,$(FORMAL_REGS_SOURCES)) $(FORMAL_REGS_CASE_DIR)/src/tile_regs.sv || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status != 1 ]; then \
+	  echo "formal_regs_case: FAIL: the proof missed the broken gate (exit $$status in $${seconds} s), see $(FORMAL_REGS_CASE_DIR)/work"; \
+	  exit 1; \
+	fi; \
+	echo "formal_regs_case: the proof fails the broken gate in $${seconds} s, as it must"
+
+.PHONY: formal-gating formal-gating-case formal-regs formal-regs-case
