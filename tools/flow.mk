@@ -22,3 +22,6 @@ tool-versions:
 	@$(EQCHECK_TOOL) --version
 
 .PHONY: tool-versions
+
+# Register pins at which a patched netlist differs from the frozen one
+ECO_POINTS = $(PYTHON) tools/eco_points.py --checker $(EQCHECK_TOOL) --threads $(THREADS)
