@@ -84,4 +84,4 @@ include ci.mk
 include signoff.mk
 
 # ECOs on the routed layouts
-include flow/eco.mk
+include flow/eco/eco1.mk

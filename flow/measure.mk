@@ -2,7 +2,18 @@
 
 include tools/netsim.mk
 
-MEASURE_DIR := $(BUILD)/measure
+MEASURE_DIR ?= $(BUILD)/measure
+
+# Views, sign-off results and netlist benches that the measurements read,
+# the frozen levels' unless an ECO's make call names its own
+MEASURE_TILE_VIEWS ?= $(TILE_VIEWS)
+MEASURE_TILE_LEF ?= $(TILE_LEF)
+MEASURE_TILE_REPORT ?= $(BUILD)/olt_tile/signoff/report.json
+MEASURE_SIGNOFF_CONFIGS ?= signoff/olt_tile.toml signoff/olt_top.toml
+MEASURE_LIMITS_tile ?= signoff/olt_tile.limits.toml
+MEASURE_LIMITS_top ?= signoff/olt_top.limits.toml
+MEASURE_TESTS ?= tests/netlist
+MEASURE_TB ?= tb
 
 # Inputs of each level: the final layout where it exists, else the placed
 # one. Set MEASURE_TILE_STAGE=3_4_place to measure the placed tile.
@@ -79,12 +90,12 @@ measure:
 # Estimated parasitics of each level. Each file is written aside and moved
 # into place, because another measurement may be reading the last one.
 measure-spef:
-	@$(call measure_need,$(MEASURE_TILE_ODB) $(MEASURE_TOP_ODB) $(TILE_VIEWS)/olt_tile_typ.lib)
+	@$(call measure_need,$(MEASURE_TILE_ODB) $(MEASURE_TOP_ODB) $(MEASURE_TILE_VIEWS)/olt_tile_typ.lib)
 	@mkdir -p $(ESTIMATE_DIR)
 	part=$(ESTIMATE_TILE).$$$$; MEASURE_LIBS="$(MEASURE_LIBS_typ)" MEASURE_ODB=$(MEASURE_TILE_ODB) MEASURE_SPEF=$$part \
 	$(MEASURE_PNR) scripts/estimate_spef.tcl > $(ESTIMATE_TILE).log 2>&1 && mv $$part $(ESTIMATE_TILE) \
 	|| { tail -20 $(ESTIMATE_TILE).log; exit 1; }
-	part=$(ESTIMATE_TOP).$$$$; MEASURE_LIBS="$(MEASURE_LIBS_typ) $(TILE_VIEWS)/olt_tile_typ.lib" MEASURE_ODB=$(MEASURE_TOP_ODB) \
+	part=$(ESTIMATE_TOP).$$$$; MEASURE_LIBS="$(MEASURE_LIBS_typ) $(MEASURE_TILE_VIEWS)/olt_tile_typ.lib" MEASURE_ODB=$(MEASURE_TOP_ODB) \
 	MEASURE_SPEF=$$part $(MEASURE_PNR) scripts/estimate_spef.tcl > $(ESTIMATE_TOP).log 2>&1 && mv $$part $(ESTIMATE_TOP) \
 	|| { tail -20 $(ESTIMATE_TOP).log; exit 1; }
 	@grep -h '^estimate:' $(ESTIMATE_TILE).log $(ESTIMATE_TOP).log
@@ -118,8 +129,8 @@ POWER_VOLTS_fast := 1.32
 
 # Once sign-off has judged the final layout, its figures are held to this run
 ifeq ($(MEASURE_TILE_STAGE),final/olt_tile)
-POWER_SIGNOFF_ARGS = --tile-signoff $(BUILD)/olt_tile/signoff/report.json --window $(POWER_DIR)/workload.window \
-	--signoff-config signoff/olt_tile.toml --signoff-config signoff/olt_top.toml
+POWER_SIGNOFF_ARGS = --tile-signoff $(MEASURE_TILE_REPORT) --window $(POWER_DIR)/workload.window \
+	$(foreach config,$(MEASURE_SIGNOFF_CONFIGS),--signoff-config $(config))
 endif
 
 power: $(POWER_RUNS:%=power-%)
@@ -133,7 +144,7 @@ $(POWER_RUNS:%=power-%): power-%: $(MEASURE_SPEF_NEEDED)
 	@$(call measure_need,$(MEASURE_NETLISTS))
 	@mkdir -p $(POWER_DIR)
 	@echo "power: $*, finding the window on $(MEASURE_NETLISTS)"
-	@$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv tb/gate_watch.sv tests/netlist/gate_probe.sv,olt_tb power_window,\
+	@$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) $(MEASURE_TESTS)/power_window.sv $(MEASURE_TB)/gate_watch.sv $(MEASURE_TESTS)/gate_probe.sv,olt_tb power_window,\
 		+test=$* +period_ns=$(SIM_PERIOD_NS)) > $(POWER_DIR)/$*.marks.log 2>&1 || true
 	@$(call bench_passed,$(POWER_DIR)/$*.marks.log,power)
 	@grep '^window:' $(POWER_DIR)/$*.marks.log
@@ -141,7 +152,7 @@ $(POWER_RUNS:%=power-%): power-%: $(MEASURE_SPEF_NEEDED)
 		--end $(word 2,$(POWER_WINDOW_$*)) --out $(POWER_DIR)/$*.window
 	@echo "power: $*, dumping the window"
 	@read start end < $(POWER_DIR)/$*.window; \
-	$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) tests/netlist/power_window.sv tb/gate_watch.sv tests/netlist/gate_probe.sv,olt_tb power_window,\
+	$(call netsim,$(MEASURE_NETLISTS) $(SIM_BENCH_FILES) $(MEASURE_TESTS)/power_window.sv $(MEASURE_TB)/gate_watch.sv $(MEASURE_TESTS)/gate_probe.sv,olt_tb power_window,\
 		+test=$* +period_ns=$(SIM_PERIOD_NS) +vcd_file=$(POWER_DIR)/$*.vcd +vcd_from_ps=$$start +vcd_to_ps=$$end) \
 		> $(POWER_DIR)/$*.dump.log 2>&1 || true
 	@$(call bench_passed,$(POWER_DIR)/$*.dump.log,power)
@@ -174,7 +185,7 @@ reset-x:
 	@$(call measure_need,$(MEASURE_NETLISTS))
 	@mkdir -p $(MEASURE_DIR)
 	@echo "reset_x: $(MEASURE_NETLISTS)"
-	$(call netsim,$(MEASURE_NETLISTS) tests/netlist/reset_x_tb.sv,reset_x_tb) 2>&1 | tee $(MEASURE_DIR)/reset_x.log
+	$(call netsim,$(MEASURE_NETLISTS) $(MEASURE_TESTS)/reset_x_tb.sv,reset_x_tb) 2>&1 | tee $(MEASURE_DIR)/reset_x.log
 	@grep -q '^reset_x: PASS' $(MEASURE_DIR)/reset_x.log || { echo "reset_x: FAIL, no pass verdict"; exit 1; }
 
 # Scan shift through every chain, the tile alone and the top with its tiles
@@ -185,18 +196,18 @@ scan-shift: scan-shift-tile scan-shift-top
 scan-shift-tile:
 	@$(call measure_need,$(MEASURE_TILE_NETLIST))
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) tests/netlist/scan_chains.py --netlist $(MEASURE_TILE_NETLIST) --top olt_tile --chains 2 \
+	$(PYTHON) $(MEASURE_TESTS)/scan_chains.py --netlist $(MEASURE_TILE_NETLIST) --top olt_tile --chains 2 \
 		--out $(SCAN_DIR)/tile.chains
-	$(call netsim,$(MEASURE_TILE_NETLIST) tests/netlist/scan_shift_tb.sv,scan_shift_tile_tb,$$(cat $(SCAN_DIR)/tile.chains)) \
+	$(call netsim,$(MEASURE_TILE_NETLIST) $(MEASURE_TESTS)/scan_shift_tb.sv,scan_shift_tile_tb,$$(cat $(SCAN_DIR)/tile.chains)) \
 		2>&1 | tee $(SCAN_DIR)/tile.log
 	@grep -q '^scan: PASS' $(SCAN_DIR)/tile.log || { echo "scan: FAIL, no pass verdict for the tile"; exit 1; }
 
 scan-shift-top:
 	@$(call measure_need,$(MEASURE_NETLISTS))
 	@mkdir -p $(SCAN_DIR)
-	$(PYTHON) tests/netlist/scan_chains.py $(foreach netlist,$(MEASURE_NETLISTS),--netlist $(netlist)) --top olt_top \
+	$(PYTHON) $(MEASURE_TESTS)/scan_chains.py $(foreach netlist,$(MEASURE_NETLISTS),--netlist $(netlist)) --top olt_top \
 		--chains $$(( 2 * $(NUM_TILES) + 3 )) --out $(SCAN_DIR)/top.chains
-	$(call netsim,$(MEASURE_NETLISTS) tests/netlist/scan_shift_tb.sv,scan_shift_top_tb,$$(cat $(SCAN_DIR)/top.chains)) \
+	$(call netsim,$(MEASURE_NETLISTS) $(MEASURE_TESTS)/scan_shift_tb.sv,scan_shift_top_tb,$$(cat $(SCAN_DIR)/top.chains)) \
 		2>&1 | tee $(SCAN_DIR)/top.log
 	@grep -q '^scan: PASS' $(SCAN_DIR)/top.log || { echo "scan: FAIL, no pass verdict for the top"; exit 1; }
 
@@ -229,21 +240,21 @@ $(FLAT_RUNS:%=flat-timing-%): flat-timing-%:
 UTILIZATION_BAND := 2
 
 utilization:
-	@$(call measure_need,$(MEASURE_TILE_DEF) $(MEASURE_TOP_DEF) $(TILE_LEF))
+	@$(call measure_need,$(MEASURE_TILE_DEF) $(MEASURE_TOP_DEF) $(MEASURE_TILE_LEF))
 	@mkdir -p $(MEASURE_DIR)
 	rm -f $(MEASURE_DIR)/utilization_*.failed
 	@echo "utilization: tile from $(MEASURE_TILE_DEF)"
 	$(PYTHON) scripts/check_floorplan.py --def $(MEASURE_TILE_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF) \
 		--utilization $(TILE_UTILIZATION) --growth 0 --pin-edge south \
-		--chains 2 --max-layer $(TILE_MAX_LAYER) --limits signoff/olt_tile.limits.toml \
+		--chains 2 --max-layer $(TILE_MAX_LAYER) --limits $(MEASURE_LIMITS_tile) \
 		> $(MEASURE_DIR)/utilization_tile.log 2>&1 || touch $(MEASURE_DIR)/utilization_tile.failed
 	@echo "utilization: top from $(MEASURE_TOP_DEF)"
 	$(PYTHON) scripts/check_floorplan_top.py --def $(MEASURE_TOP_DEF) \
-		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE_LEF),--lef $(lef)) --tile olt_tile \
+		$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(MEASURE_TILE_LEF),--lef $(lef)) --tile olt_tile \
 		--utilization $(TOP_UTILIZATION) --utilization-floor $(TOP_UTILIZATION_FLOOR) --final-band $(UTILIZATION_BAND) \
 		$(foreach rule,$(TOP_PIN_EDGES),--pin-edge '$(rule)') --corner-reach $(TOP_CORNER_REACH) \
 		--max-channel $(TOP_MAX_CHANNEL) --max-layer $(TOP_MAX_LAYER) \
-		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits signoff/olt_top.limits.toml \
+		--layer-adjustments "$(TOP_LAYER_ADJUSTMENTS)" --limits $(MEASURE_LIMITS_top) \
 		> $(MEASURE_DIR)/utilization_top.log 2>&1 || touch $(MEASURE_DIR)/utilization_top.failed
 	@failed=0; \
 	for level in tile top; do \

@@ -10,9 +10,48 @@ patience = 4
 decks = "quick"
 
 [files]
-synth = "build/olt_top_eco1/synth/olt_top.v"
+# The ECO's netlist: the routed release 1.2 database with the changed
+# registers' cones copied in from the patched RTL's synthesis and the cells
+# that drive nothing swept, before placement and repair
+synth = "build/olt_top_eco1/eco_1_patch.v"
 def = "build/olt_top_eco1/final/olt_top.def"
 gds = "build/olt_top_eco1/final/olt_top.gds"
+
+# The ECO against the routed release 1.2 top, with five ECO tiles. Only new
+# cells are placed, no flop is added or moved, and the clock tree, pins and
+# outline stay.
+[frozen]
+start = "build/olt_top/final/olt_top.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the patch's cones take over these cells' loads, so the sweep removes them"
+# Cells that the patch removes, written by scripts/eco_frozen.py
+except = [
+  "_10053_", "_10083_", "_10088_", "_10089_", "_10091_", "_10092_",
+  "_10093_", "_10094_", "_10095_", "_10096_", "_10097_", "_10098_",
+  "_10099_", "_10100_",
+]
+# End of the removed cells
+
+# The ECO's own targets, from the patch's size: 18 cells copied from the
+# patched netlist, 2 buffers on the register port's slow path and up to 80
+# fanout and hold buffers where the patch adds loads, at most the patch's size
+# removed, no start cell moved, and the nets whose pins change with the
+# neighbours that the router takes up again
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 18
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 # Modes
 [[mode]]
@@ -85,8 +124,8 @@ reason = "register port reset, asserted asynchronously and released through its 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by the layout flow after a first global placement"
+stage = "synthesis"
+reason = "the chains were stitched by release 1.2's layout flow, and the ECO's netlist keeps them"
 
 # Power from the workload of the testbench, over the steady window of the
 # tile's configuration. The chip feeds the top's TopMetal2 stripes at both
