@@ -359,10 +359,16 @@ looked at again with the released tile.
      - assertions in ``tile_regs`` (each register against the write to its
        address, the triple against the spacing), run ``regmap``
        (every tile register written and read back) and the records of every
-       run. No run writes two host registers in consecutive cycles; a
-       side-by-side proof of the register unit against release 1.1's, run
-       once and not kept, found every output equal from reset for every
-       input sequence.
+       run. ``make formal-regs`` proves the register unit equal to release
+       1.1's, every output in every cycle after reset for every input
+       sequence, and ``make formal-regs-case`` shows the proof failing a code
+       fraction gate that also opens on a carrier phase write. The control
+       bus cannot write host registers of one tile in consecutive cycles,
+       since the register port's handshake spaces host writes at least 8
+       core cycles apart. The bus watcher asserts this in every run, and
+       ``make ctl-bus-watch-case`` shows it firing on a back-to-back pair.
+       The model feeder's shadow words, which are not host registers, are
+       written back to back in every run.
    * - DR-29
      - Six tiles of the release 1.1 size (658.08 x 941.22 um) at the outline
        that their areas give (about 3,038 x 2,174 um): the east arm holds two
@@ -376,3 +382,41 @@ looked at again with the released tile.
      - floorplan run at six tiles (run "Floorplan arrangements"), and the
        floorplan document (Hollandite-OLT floorplan, "Arrangement")
 
+
+Release 1.3 review
+------------------
+
+Release 1.3 changes what a start chip or a secondary index past the end of its
+code does, and gives the identification word a revision field (the
+specification's "Code NCO", "Code generators" and "RTL freeze", and the
+interface document's register map and tile registers). It is made as an ECO on
+release 1.2's routed layouts, and everything else at the ports behaves as in
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - A host that rounds a code phase at the end of chip 10,229 up to a start
+       chip of 10,230 loses the channel until its next start: the chip counts
+       on to 16,383 and goes to 0 without the chip-0 states, so the replica
+       never meets the code. A secondary index written past its code's length
+       minus one reads zero chips for up to 31 or 127 code periods before it
+       wraps. Software cannot tell release 1.3 from releases 1.0 to 1.2, since
+       both read the same identification word.
+     - medium
+     - A chip index above 10,229 goes to 0 at its next carry and loads the
+       chip-0 states, as 10,229 does. A secondary index at or past its code's
+       length minus one goes to 0 at its next step. Bits 15:8 of ``ID`` are a
+       revision field, 2 in release 1.3 and 1 in releases 1.0 to 1.2, and the
+       project code and the tile count keep their bits.
+     - run ``code_limits`` (start chips 10,230 and 16,383, each secondary
+       index at and past its code's last chip, E5b-I at it only, each start
+       through its next code end, records compared with the model), and run
+       ``regmap`` for ``ID``

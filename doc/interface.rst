@@ -229,7 +229,7 @@ says otherwise, and unused bits read 0.
      - ``ID``
      - RO
      - 31:0
-     - 0x4F4C0100 plus NUM_TILES
+     - identification word, below
    * - 0x001
      - ``CHAN_ENABLE``
      - RW
@@ -296,6 +296,28 @@ says otherwise, and unused bits read 0.
      - 
      - 
      - tile register a of channel t, below; tiles beyond NUM_TILES read 0
+
+The identification word tells you the project, the release and the tile
+count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:16
+     - project code
+     - 0x4F4C
+   * - 15:8
+     - revision
+     - 1 in releases 1.0 to 1.2, 2 in release 1.3
+   * - 7:0
+     - tile count
+     - NUM_TILES
+
+With five tiles, ``ID`` therefore reads 0x4F4C0105 in releases 1.0 to 1.2 and
+0x4F4C0205 in release 1.3.
 
 A clearing write to ``GUARD_TICKS`` or ``DROP_COUNT`` wins over an increment in
 the same cycle. A set of an ``UNDERRUN`` bit wins over its clear. A write to
@@ -517,10 +539,35 @@ The host reaches tile register a of channel t at 0x800 + 0x100 t + a.
      - 27:0
      - the last finished epoch's accumulators, in record order
 
-A secondary index that reaches its code's length minus one wraps to 0. An index
-set beyond the length reads 0 chips until it wraps at 31 or 127. A start chip
-above 10,229 counts up to 16,383 and wraps to 0 without reloading the chip-0
-states.
+In normal operation you write a start chip from 0 to 10,229 and secondary
+indices below the codes' lengths (20, 100, 4 and 100 chips). A secondary index
+that reaches its code's length minus one goes to 0 at the next code end. The
+registers also take larger values, and the outcome of those depends on the
+release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - start value
+     - releases 1.0 to 1.2
+     - release 1.3
+   * - ``CODE_CHIP`` above 10,229
+     - The chip counts up to 16,383 and wraps to 0 without loading the chip-0
+       states or making a code end, so the channel loses the satellite until
+       its next start.
+     - The chip goes to 0 at its next carry and loads the chip-0 states, as
+       10,229 does. That carry is a code end, at which every secondary index
+       steps.
+   * - secondary index at or above its code's length
+     - The index reads 0 chips and counts on at each code end until it wraps
+       at 31 or 127, the top of its field.
+     - The index reads 0 chips until the next code end, where it goes to 0.
+
+Up to the first carry, a start chip above 10,229 takes its code bits from the
+generator states at the start chip, and its parity sets the subcarrier phase,
+in every release. The E5b-I index has 2 bits, so it cannot be set above its
+code's last chip.
 
 Control-bus priority
 ~~~~~~~~~~~~~~~~~~~~

@@ -100,7 +100,7 @@ Open items
 * The tile's placed area is 347,028 um2 against release 1.2's aim of
   325,000 um2. Three kinds of attempt were made: the layout's repair
   settings, synthesis effort and the register unit's RTL (run "Tile area
-  recovery"). The flops take 195,647 um2 and hold state that the function
+  recovery"). The flops take 195,493 um2 (run 25) and hold state that the function
   needs, and the clock, reset and scan enable trees under the kit's fanout
   limit and the correlators' datapath hold most of the rest.
 * The tile's control mutation score is 75% against release 1.1's 80%. Of

@@ -133,8 +133,11 @@ with a 32-bit signed rate S. After sample n::
     {carry, Q(n+1)} = Q(n) + G(n)[63:32]
     G(n+1) = wrap64(G(n) + sext64(S))
 
-A carry advances the chip: C goes to C + 1, or from 10,229 to 0. The frequency
-must stay below one chip per sample. Loads follow the carrier NCO's rule: at a
+A carry advances the chip: C goes to C + 1, or to 0 from 10,229 or any higher
+index, which only a start chip can give (C is 14 bits wide). A carry to 0 is a
+code end. In releases 1.0 to 1.2 only 10,229 went to 0, and a higher start chip
+counted on to 16,383 and then to 0 without a code end. The frequency must stay
+below one chip per sample. Loads follow the carrier NCO's rule: at a
 start the tagged sample uses ``CODE_CHIP`` and ``CODE_FRAC``, and a boundary that
 loads model words sets G to the code frequency word above 32 zeros and S to the
 code rate word.
@@ -192,11 +195,15 @@ R1[13] xor R2[13]. When the chip advances, each register steps::
 
     R = {R[12:0], parity(R & T)}
 
-When the chip advances from 10,229 to 0, the registers instead load their
-chip-0 states, and every secondary index advances by one, wrapping at the
-secondary code's length (20, 100, 4 and 100 chips, in the order above). A
-code's bit for a chip is its primary bit xor bit ``index`` of its secondary
-code. Code bit 0 stands for +1 and 1 for -1.
+At a code end the registers instead load their chip-0 states, and every
+secondary index advances by one, or goes to 0 from its code's last chip or any
+higher index. The secondary codes are 20, 100, 4 and 100 chips long, in the
+order above, so the last chips are 19, 99, 3 and 99. A code's bit for a chip is
+its primary bit xor bit ``index`` of its secondary code, and an index at or
+above the code's length reads a secondary chip of 0. Code bit 0 stands for +1
+and 1 for -1. In releases 1.0 to 1.2 an index went to 0 only from its code's
+last chip, so an index above it counted on through 0 chips up to the top of its
+field (31 or 127) before it wrapped.
 
 At a channel's start the registers load their tag states (the states at the
 start chip, host-loaded), the chip index and fraction load the start values,
@@ -518,7 +525,7 @@ RTL freeze
 The RTL is frozen from commit c382ed4 on, after the first full pass took both
 levels to GDS and sign-off. From there on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit, and a change asked
-for on a routed design is made by an ECO. Three changes followed. For release
+for on a routed design is made by an ECO. Four changes followed. For release
 1.0 the model feeder's clock gate had been held open whenever any channel was
 enabled, which put the two-channel power at 45.2% of full load on the derived
 floorplan (run "Layout and sign-off of the derived floorplan"). It now opens
@@ -530,7 +537,12 @@ flop and clock-tree power at full load (run "Full-load power breakdown"). For
 release 1.2 each of the tile's host registers got a write gate of its own in
 place of one gate for all of them, because the write merge in front of those
 registers held about 12,500 um2 of the tile's cells (run "Tile area
-breakdown"). The
+breakdown"). Release 1.3 is a functional change, made as an ECO on release
+1.2's routed layouts: a start chip or secondary index past its code's last
+chip goes to 0 at the next code end (see "Code NCO" and "Code generators"),
+and the identification word carries a revision field, 2 in release 1.3 (design
+review DR-30). Everything else at the ports behaves as in release 1.2, cycle
+for cycle. The
 outline follows from that pass's areas: the tile at 58% of its placed, scanned
 and repaired cell area (361,040 um2), at most 623,000 um2, and the top's cells
 and SRAMs at 52% of what five tiles leave, in an L whose bounding box is at

@@ -135,6 +135,14 @@ decides every third carry into the phase step, and near the turn that moves
 the table index. CI regenerates the cases and fails if they differ from the
 committed ones.
 
+Release 1.3's patch (``eco/eco1.patch``) adds a twelfth case, ``code_limits``,
+and two items to the account. There must be a code end from a start chip above
+10,229, and for E5a-I, E5a-Q and E5b-Q a code end from an index past the
+code's last chip at which the wrap changes the chip, each both in mid-run and
+on the start sample. ``make eco1-source`` applies the patch to a copy of the
+sources in ``build/eco1`` and writes the copy's cases there, and the ECO
+levels' sign-off runs the copy's testbench on them.
+
 Case files
 ----------
 
@@ -333,6 +341,16 @@ Runs
        records; ``tests/model/rates_faults.py`` shows with the model that
        each of these faults changes the expected words
      - DR-23, DR-24
+   * - ``code_limits``
+     - release 1.3 only: start chips 10,230 and 16,383 and secondary indices
+       at and past their codes' last chips, each start through its next code
+       end on the start sample or in mid-run, records compared with the
+       model. Every channel but channel 1 starts four times, the last two
+       times on indices whose step reads another chip than a wrap to 0 would.
+       Channel 1 runs a fast replica through two code ends, as in ``ticks``.
+       Channel 4, the tile that the tile's mutants are drawn in, tracks PRN 1,
+       whose four secondary codes begin with a 1 chip.
+     - DR-30
 
 Checks
 ------
