@@ -16,10 +16,13 @@ ci-model:
 	@echo "ci: committed cases equal a fresh generation"
 	$(PYTHON) tests/model/rates_faults.py
 
-# Testbench, coverage and mutants on the RTL, at both levels
-ci-function:
+# Testbench, coverage and mutants on the RTL, at both levels, and on the
+# first ECO's patched RTL with its patched testbench
+ci-function: eco1-source
 	$(SIGNOFF) run signoff/olt_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_top
 	$(SIGNOFF) run signoff/olt_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_tile
+	$(SIGNOFF) run signoff/olt_top_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_top_eco1
+	$(SIGNOFF) run signoff/olt_tile_eco1.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/signoff_tile_eco1
 
 # Proofs of the tile's fine clock gates and register unit, each failing a
 # broken copy, and the bus watcher firing on back-to-back host writes
