@@ -213,6 +213,9 @@ scan-shift-top:
 
 # Flat timing of the top with its tiles, at each corner and mode
 FLAT_DIR := $(MEASURE_DIR)/flat_timing
+# The register port's crossing into the read data, which bounded release
+# 1.2's top, is reported on its own
+FLAT_PATHS := u_reg_port.held_we*>u_reg_block.acc_rdata[10]*
 FLAT_RUNS := slow-func slow-shift fast-func fast-shift
 
 flat-timing: $(MEASURE_SPEF_NEEDED)
@@ -230,7 +233,7 @@ $(FLAT_RUNS:%=flat-timing-%): flat-timing-%:
 	FLAT_LIBS="$(MEASURE_LIBS_$(word 1,$(subst -, ,$*)))" FLAT_SDC=$(TOP_SDC) FLAT_CLOCK_TREE=$(MEASURE_CLOCK_TREE) \
 	FLAT_TILE_NETLIST=$(MEASURE_TILE_NETLIST) FLAT_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
 	FLAT_TOP_SPEF=$(MEASURE_TOP_SPEF_$(word 1,$(subst -, ,$*))) FLAT_TILE_SPEF=$(MEASURE_TILE_SPEF_$(word 1,$(subst -, ,$*))) \
-	FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
+	FLAT_REPORT=$(FLAT_DIR)/$*.rpt FLAT_PATHS="$(FLAT_PATHS)" \
 	$(MEASURE_PNR) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/$*.log | grep -v '^read \|^wrote '
 
 # Utilization of each level's final layout, with the floorplan checks in

@@ -33,6 +33,20 @@ set report $::env(FLAT_REPORT)
 report_checks -path_delay max -group_path_count 5 -digits 3 > $report
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
 
+# Report each named path, as FROM>TO cell patterns, with its slack
+if {[info exists ::env(FLAT_PATHS)]} {
+  foreach pair $::env(FLAT_PATHS) {
+    lassign [split $pair >] from to
+    report_checks -from [get_cells $from] -to [get_cells $to] -path_delay max -fields {slew capacitance fanout} \
+      -digits 3 >> $report
+    set paths [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max]
+    if {[llength $paths] == 0} {
+      error "flat_timing: no path from $from to $to"
+    }
+    puts "flat_timing: $name, path from $from to $to, slack [format %.3f [get_property [lindex $paths 0] slack]] ns"
+  }
+}
+
 # Print the figures and fail on a negative slack
 set setup [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
