@@ -3,8 +3,10 @@
 
 import argparse
 import re
+import os
 import subprocess
 import sys
+import tempfile
 
 
 def lef_sizes(paths):
@@ -76,10 +78,11 @@ def main():
                 for column in range(max(0, left), min(args.width, right)):
                     offset = 3 * (row * args.width + column)
                     pixels[offset:offset + 3] = bytes((red, green, blue))
-    ppm = args.out + ".ppm"
-    with open(ppm, "wb") as out:
-        out.write(f"P6 {args.width} {height} 255\n".encode() + bytes(pixels))
-    subprocess.run(["convert", ppm, "-colors", "16", "PNG8:" + args.out], check=True)
+    with tempfile.TemporaryDirectory() as folder:
+        ppm = os.path.join(folder, "picture.ppm")
+        with open(ppm, "wb") as out:
+            out.write(f"P6 {args.width} {height} 255\n".encode() + bytes(pixels))
+        subprocess.run(["convert", ppm, "-colors", "16", "PNG8:" + args.out], check=True)
     print(f"eco_picture: {marked} new cells marked in {args.out}, {len(layers['old'])} start cells")
 
 

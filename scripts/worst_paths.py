@@ -34,10 +34,31 @@ def shorten(block):
     return "\n".join(lines)
 
 
+def brief(block):
+    """Keep the end points, the data path and the slack"""
+    lines = block.splitlines()
+    kept = [line for line in lines[:6] if line.startswith(("Startpoint", "Endpoint", "Path Group", "Path Type"))]
+    start = next((index for index, line in enumerate(lines) if re.search(r"/(CLK|CLK_N|GATE)\s|\(in\)$", line)
+                  and index > 8), None)
+    end = next((index for index, line in enumerate(lines) if "data arrival time" in line), None)
+    if start is None or end is None:
+        sys.exit("worst_paths: FAIL, a path without a launch point or an arrival")
+    launch = start
+    for index in range(start, end):
+        if re.search(r"/(CLK|CLK_N)\s", lines[index]) or lines[index].rstrip().endswith("(in)"):
+            launch = index
+    kept.append("")
+    kept += [line.rstrip() for line in lines[launch:end + 1]]
+    kept.append("   ...")
+    kept.append(lines[-1].rstrip())
+    return "\n".join(kept)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", nargs="+", help="setup.rpt or hold.rpt of sign-off's timing check")
     parser.add_argument("--group", help="only paths of this path group, such as path delay or clk_core")
+    parser.add_argument("--brief", action="store_true", help="the data path alone")
     args = parser.parse_args()
     best = None
     for path in args.report:
@@ -49,7 +70,7 @@ def main():
     if best is None:
         sys.exit("worst_paths: FAIL, no path found")
     print(f"# {best[2]}, worst slack {best[0]:.4f} ns")
-    print(shorten(best[1]))
+    print(brief(best[1]) if args.brief else shorten(best[1]))
 
 
 if __name__ == "__main__":
