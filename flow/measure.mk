@@ -337,11 +337,12 @@ $(EXCEPTION_MODES:%=exceptions-%): exceptions-%:
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 
 ANTENNA_LEVELS := olt_top olt_tile
+ANTENNA_SUFFIX ?=
 
 $(ANTENNA_LEVELS:%=antenna-strict-%): antenna-strict-%:
 	@mkdir -p $(MEASURE_DIR)
-	@test -f $(BUILD)/$*/final/$*.gds || { echo "strict_antenna: FAIL, $(BUILD)/$*/final/$*.gds is missing"; exit 1; }
-	$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/$*/final/$*.gds --top $* --kit-deck $(ANTENNA_DECK) \
+	@test -f $(BUILD)/$*$(ANTENNA_SUFFIX)/final/$*.gds || { echo "strict_antenna: FAIL, $(BUILD)/$*$(ANTENNA_SUFFIX)/final/$*.gds is missing"; exit 1; }
+	$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/$*$(ANTENNA_SUFFIX)/final/$*.gds --top $* --kit-deck $(ANTENNA_DECK) \
 		--work $(MEASURE_DIR)/antenna_$* 2>&1 | tee $(MEASURE_DIR)/antenna_$*.log
 
 .PHONY: $(ANTENNA_LEVELS:%=antenna-strict-%)

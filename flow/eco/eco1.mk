@@ -275,7 +275,15 @@ handoff-eco1: eco1-layouts
 view-check-eco1: eco1-layouts
 	$(MAKE) --no-print-directory view-check $(ECO1_HANDOFF_VARS)
 
-.PHONY: eco1-frozen eco1-frozen-check eco1-power-sources-check signoff-eco1 handoff-eco1 view-check-eco1
+# The strict antenna deck on each ECO level's GDS, run on its own as for the
+# base levels
+antenna-strict-eco1: $(ANTENNA_LEVELS:%=antenna-strict-eco1-%)
+
+$(ANTENNA_LEVELS:%=antenna-strict-eco1-%): antenna-strict-eco1-%:
+	$(MAKE) --no-print-directory antenna-strict-$* MEASURE_DIR=$(BUILD)/measure_eco1 ANTENNA_SUFFIX=_eco1
+
+.PHONY: eco1-frozen eco1-frozen-check eco1-power-sources-check signoff-eco1 handoff-eco1 view-check-eco1 \
+	antenna-strict-eco1 $(ANTENNA_LEVELS:%=antenna-strict-eco1-%)
 
 # Pictures of the ECO levels' placement for the run records, the new cells
 # marked
