@@ -461,3 +461,80 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      -
      - 25_release_1_2
+   * - 26
+     - e1e0a1c
+     - tile, functional ECO on release 1.2's layout
+     - routed and filled, three patch forms; timing and frozen checks pass
+     - +0.406
+     - 0
+     - +0.091
+     - 0
+     -
+     - 348,905
+     - 26_functional_eco
+   * - 26
+     - e1e0a1c
+     - top, functional ECO on release 1.2's layout
+     - routed and filled; timing and frozen checks pass
+     - +0.225
+     - 0
+     - +0.122
+     - 0
+     -
+     - 283,411
+     - 26_functional_eco
+   * - 27
+     - 6110737
+     - tile ECO (``olt_tile_eco1``), clean checkout
+     - SIGNOFF PASS, lock check included; release 1.2's levels as in run 25
+     - +0.406
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 348,905
+     - 27_release_1_3
+   * - 27
+     - 6110737
+     - top ECO (``olt_top_eco1``), clean checkout
+     - SIGNOFF PASS, lock check included
+     - +0.225
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 283,411
+     - 27_release_1_3
+   * - 27
+     - 6110737
+     - block ECO, flat
+     - own measurements, 5 of 6 pass (area fails); full load 38.37 mW
+     - +0.205
+     - 0
+     - +0.098
+     -
+     -
+     -
+     - 27_release_1_3
+   * - 28
+     - c9f0872
+     - tile ECO, clean checkout, repeat of run 27
+     - SIGNOFF PASS with the record check; strict antenna deck clean
+     - +0.406
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 348,905
+     - 28_release_1_3_repeat
+   * - 28
+     - c9f0872
+     - top ECO, clean checkout, repeat of run 27
+     - SIGNOFF PASS with the record check; extra DRC rules and strict antenna deck clean
+     - +0.225
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 283,411
+     - 28_release_1_3_repeat
