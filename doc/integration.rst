@@ -11,7 +11,46 @@ registers are in the interface document (Hollandite-OLT interface), and the
 function in the specification (Hollandite-OLT specification).
 
 Figures that come from the layout are those of the final layout and its
-sign-off, the release run of release 1.2 (run 25).
+sign-off, the release run of release 1.3 (run 27), unless a table names
+another run.
+
+Releases
+--------
+
+Release 1.3 is release 1.2's routed layout with a small change of function,
+made as an ECO: the outline, pins, pin order, supply grid, clock tree and
+every flop are those of release 1.2, so a chip floorplanned around release
+1.2 takes release 1.3 as it is. Its views are written from the ECO's layouts
+(``make handoff-eco1`` puts them in ``build/handoff_eco1``), and those of
+release 1.2 stay buildable (``make handoff``).
+
+For software, two things differ, and nothing else at the ports, cycle for
+cycle (interface document, register map and tile registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 to 1.2
+     - release 1.3
+   * - ``ID`` (0x000)
+     - 0x4F4C0105
+     - 0x4F4C0205: bits 15:8 are a revision field, 1 before and 2 now, and the
+       project code (bits 31:16) and the tile count (bits 7:0) keep their
+       places
+   * - a start chip above 10,229
+     - counts up to 16,383 and wraps to 0 without loading the chip-0 states,
+       so the channel stays misaligned until its next start
+     - goes to 0 at its next carry and loads the chip-0 states, as 10,229
+       does
+   * - a secondary index at or past its code's length
+     - reads 0 chips and counts on until it wraps at 31 or 127
+     - reads 0 chips until the next code end, where it goes to 0
+
+Software that must serve every release reads ``ID`` once after reset and
+takes the revision field. A driver that never writes a start chip above
+10,229 or an index past its code's last chip sees the same records from
+every release.
 
 Placement
 ---------
@@ -49,40 +88,40 @@ in the east arm, at the notch's inner edge. Sign-off's drop analysis took the
 current in at these ends, 3 um inside each, and the drop figures below hold
 only for a supply fed that way.
 
-.. list-table:: Supply of the block (run 25)
+.. list-table:: Supply of the block, release 1.3 (run 27)
    :header-rows: 1
 
    * - figure
      - value
    * - current at full load, typical corner (1.20 V, 25 C)
-     - 31.75 mA (38.10 mW)
+     - 32.00 mA (38.40 mW)
    * - current at full load, fast corner (1.32 V, -40 C), where it is highest
-     - 35.15 mA (46.40 mW)
+     - 35.45 mA (46.80 mW)
    * - current in idle, typical and fast corner
      - 1.92 mA, 2.13 mA
    * - power in the workload, typical corner (sign-off's figure)
-     - 46.29 mW
+     - 46.64 mW
    * - current at 1.20 V from sign-off's figure
-     - 38.6 mA
+     - 38.9 mA
    * - current at the fast corner from sign-off's figure, estimate
-     - 42.7 mA
+     - 43.1 mA
    * - static drop inside each tile, worst rail
      - 0.024% (0.293 mV)
    * - static drop in the top, worst rail
-     - 0.118% (1.42 mV)
+     - 0.119% (1.43 mV)
    * - drop allowed per rail: the top, each tile, the whole block
      - 1.5%, 1.5%, 3%
 
 The first three rows are measured by ``make power``, SRAMs included, on the
 final netlists with sign-off's parasitics. Sign-off's figure for the block
-counts each tile at the 8.27 mW of the tile's own sign-off, above the 6.88 mW
+counts each tile at the 8.34 mW of the tile's own sign-off, above the 6.95 mW
 that ``make power`` measures for the tile that draws the most. Sign-off's
 timer charges the default internal-power table of each scan flop pin in the
 Liberty on top of the conditional table that applies, so its figure is higher
 than the Liberty gives. ``make power`` follows the Liberty (run record "Scan
 flop internal power from the Liberty"). Sizing the chip's supply on
-sign-off's higher figure, which gives 38.6 mA at 1.20 V, stays a conservative
-choice. The 42.7 mA at the fast corner is an estimate, sign-off's current
+sign-off's higher figure, which gives 38.9 mA at 1.20 V, stays a conservative
+choice. The 43.1 mA at the fast corner is an estimate, sign-off's current
 scaled by the ratio of the fast to the typical current that ``make power``
 measures.
 
@@ -96,7 +135,8 @@ Pins
 ----
 
 Horizontal edges carry their pins on Metal2 and vertical edges on Metal3.
-Positions are in um from the bounding box's lower left (run 25), and the
+Positions are in um from the bounding box's lower left (run 25). Release
+1.3's ECO keeps every pin where it was (run 27), and the
 abstract gives the exact place of each pin.
 
 .. list-table::
@@ -136,7 +176,7 @@ The latency below is the clock tree's delay from the block's clock port to
 the mean of its port registers, as sign-off measured it on the final layout.
 The port budgets count from that arrival.
 
-.. list-table:: Clocks (run 25)
+.. list-table:: Clocks (run 25, release 1.2; release 1.3 keeps the clock tree)
    :header-rows: 1
 
    * - clock
@@ -227,7 +267,7 @@ at its clock port. The table gives one port of each group at the corner that
 binds it, for an input transition of 0.1 ns and 20 fF on each output, with
 the clock-to-output delays derated by 5% as described under Views.
 
-.. list-table:: Timing at the pins from the hand-off views (run 25)
+.. list-table:: Timing at the pins from release 1.3's hand-off views (run 28)
    :header-rows: 1
 
    * - port
@@ -235,16 +275,16 @@ the clock-to-output delays derated by 5% as described under Views.
      - hold, fast
      - clock to output, slow (late) and fast (early)
    * - ``smp_valid``
-     - -0.234 ns
+     - -0.235 ns
      - 0.890 ns
      -
    * - ``epoch_tick``
-     - -1.718 ns
+     - -1.719 ns
      - 0.930 ns
      -
    * - ``dump_ready``
-     - 0.448 ns
-     - 0.746 ns
+     - 0.447 ns
+     - 0.734 ns
      -
    * - ``reg_req``
      - 0.081 ns
@@ -257,7 +297,7 @@ the clock-to-output delays derated by 5% as described under Views.
    * - ``dump_valid``
      -
      -
-     - 4.519 ns, 1.699 ns
+     - 4.520 ns, 1.699 ns
    * - ``dump_data[0]``
      -
      -
@@ -271,14 +311,18 @@ the clock-to-output delays derated by 5% as described under Views.
      -
      - 1.420 ns, 0.523 ns
 
+Release 1.2's views (run 25) differ by at most 12 ps, at ``dump_ready``
+(hold 0.746 ns), and by 1 ps elsewhere.
+
 Flat timing of the same paths with sign-off's parasitics agrees with the
-derated views within 1.2 ps at every one of these pins, at the slow, typical
-and fast corners (run 25). The largest differences are in the late
-clock-to-output of ``reg_ack`` and ``reg_rdata[0]``, where the view gives up
-to 1.2 ps more than flat timing and so errs on the safe side. Nowhere is a
-view more than 0.1 ps optimistic, against the 10 ps that the comparison
-allows, and every one of its 54 figures passes (``make view-check``,
-run 25). The method is in the run record "Timing views against flat timing".
+derated views within 1 ps at every one of these pins, at the slow, typical
+and fast corners (``make view-check-eco1``, run 28; ``make view-check`` gave
+the same for release 1.2 in run 25). The largest differences are in the late
+clock-to-output of ``dump_data[0]``, ``reg_ack`` and ``reg_rdata[0]``, where
+the view gives up to 1 ps more than flat timing and so errs on the safe
+side. Nowhere is a view more than 0.5 ps optimistic, against the 10 ps that
+the comparison allows, and every one of its 54 figures passes. The method is
+in the run record "Timing views against flat timing".
 
 Resets
 ------
@@ -328,7 +372,8 @@ Scan
 Full scan covers every flop of the block in 13 chains. The chains stay within
 one clock domain and no chain ends on a synchronizer's first stage, so the
 tester may drive both clocks from one source in shift. The lengths below were
-traced through the final netlists of run 25.
+traced through the final netlists of run 25, and run 27 traced the same
+lengths through release 1.3's.
 
 .. list-table::
    :header-rows: 1

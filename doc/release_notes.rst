@@ -1,6 +1,147 @@
 Hollandite-OLT release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's routed layout with a small change of function,
+made as an ECO on the routed databases. The outline, pins, pin order, supply
+grid, clock tree and every flop and start cell stay where release 1.2 put
+them. The release is commit 6110737 with the documents that record its run
+(run 27), made by ``make signoff``, ``make handoff-eco1`` and ``make
+view-check-eco1`` from a clean checkout of that commit. Release 1.2 stays
+what ``make`` builds from the RTL, and releases 1.1 and 1.0 stay buildable
+from their own commits, 6b5a9a8 and 15e13c7.
+
+What changed
+~~~~~~~~~~~~
+
+* A tile's chip index above 10,229 goes to 0 at its next carry and loads
+  the chip-0 states, as 10,229 does. Before, it counted on to 16,383 and
+  wrapped without them, and the channel stayed misaligned until its next
+  start.
+* A secondary index at or past its code's length minus one goes to 0 at its
+  next step. Before, it read 0 chips until it wrapped at 31 or 127.
+* Bits 15:8 of ``ID`` (0x000) are a revision field: ``ID`` reads 0x4F4C0205
+  in release 1.3 and 0x4F4C0105 in releases 1.0 to 1.2. The project code and
+  the tile count keep their bits.
+* The RTL, model and testbench changes are a patch (``eco/eco1.patch``) that
+  ``make eco1-source`` applies to a copy. The bench's new run ``code_limits``
+  starts channels at chips 10,230 and 16,383 and sets each secondary index at
+  and past its code's last chip, and run ``regmap`` reads the new word (DR-30).
+* The ECO (``flow/eco/``) copies the fan-in cones of the 154 tile registers
+  and 2 top registers whose next state changes from the patched RTL's
+  synthesis into the routed databases. It reuses every layout net that an SMT
+  proof shows equal to a net of the cone, sweeps the gates left driving
+  nothing, places the new cells beside their cones with every start cell
+  locked, reroutes only what changed, repairs the new cones and fills again
+  (run "First functional ECO"). The levels ``olt_tile_eco1`` and
+  ``olt_top_eco1`` have their own sign-off configurations with release 1.2's
+  limits and a ``[frozen]`` table.
+* The ECO buffers the two weak gates on the register port's path into the
+  read data, which bounded release 1.2's top. Timed flat, the path gained
+  0.84 ns, from +0.203 to +1.046 ns (run 27).
+* ``make formal-regs`` proves the tile's register unit equal to release
+  1.1's after reset, and fails on a broken write gate
+  (``make formal-regs-case``). An assertion in every bench run shows that
+  the control bus never writes two host registers in consecutive cycles, and
+  fires on a bus that does (``make ctl-bus-watch-case``; DR-28). Both run in
+  CI.
+* Each release record quotes every level's worst setup and hold path from
+  sign-off's reports, and flat timing reports the register port's path into
+  the read data by name.
+
+Status
+~~~~~~
+
+All four levels give SIGNOFF PASS, lock check included, and five of the
+project's six measurements pass at each release. The sixth, the tile's
+placed area, is release 1.2's aim and stays listed in ``signoff/pending``.
+Run 28 repeated ``make signoff`` from a clean checkout of c9f0872 with the
+record check and the same figures, and the kit's extra DRC rules at the top
+and the strict antenna deck at both levels passed on its ECO layouts.
+
+.. list-table:: Sign-off of run 27
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``olt_tile``
+     - ``SIGNOFF PASS olt_tile: 28 passed; not applicable: frozen, macros,
+       rebuilt, levels, faults, record``
+   * - ``olt_top``
+     - ``SIGNOFF PASS olt_top: 30 passed; not applicable: frozen, rebuilt, faults, record``
+   * - ``olt_tile_eco1``
+     - ``SIGNOFF PASS olt_tile_eco1: 29 passed; not applicable: macros,
+       rebuilt, levels, faults, record``
+   * - ``olt_top_eco1``
+     - ``SIGNOFF PASS olt_top_eco1: 31 passed; not applicable: rebuilt, faults, record``
+   * - the project's own measurements, each release
+     - ``measure: 5 passed, 1 failed``, the failed one ``area``
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 25)
+     - release 1.3 (run 27)
+   * - setup and hold, tile
+     - +0.455 ns, +0.094 ns
+     - +0.406 ns, +0.091 ns
+   * - setup and hold, top
+     - +0.203 ns, +0.122 ns
+     - +0.225 ns, +0.122 ns
+   * - setup and hold, flat
+     - +0.206 ns, +0.094 ns
+     - +0.205 ns, +0.098 ns
+   * - tile's placed standard cells
+     - 18,476 cells, 347,028 um2
+     - 18,698 cells, 348,994 um2
+   * - placed cells of the block
+     - 108,480 (5 x 18,476 + 16,100)
+     - 109,642 (5 x 18,698 + 16,152)
+   * - cells added, removed and moved by the ECO (goal)
+     -
+     - tile 1,146 (1,250), 924 (963), 0 (0); top 66 (100), 14 (18), 0 (0)
+   * - nets rerouted by the ECO (goal)
+     -
+     - tile 3,302 (4,000), top 246 (400)
+   * - full load, idle, two channels
+     - 38.07 mW, 6.0%, 44.1%
+     - 38.37 mW, 6.0%, 44.3%
+   * - utilization, tile and top
+     - 58.0%, 52.0%
+     - 58.3%, 52.0%
+   * - static drop, tile and top
+     - 0.024%, 0.118%
+     - 0.024%, 0.119%
+   * - mutants, tile and top (all, control)
+     - 90.0% and 75%, 90.0% and 95%
+     - 90.0% and 75%, 90.0% and 95%
+
+Open items
+~~~~~~~~~~
+
+* The tile's placed area is 348,994 um2 against release 1.2's aim of
+  325,000 um2. The ECO adds 1,966 um2 for its cones and their buffers.
+* The tile's control mutation score stays at 75% against release 1.1's 80%,
+  with the survivors of release 1.2 below.
+* Sign-off's power still charges each scan flop pin's default Liberty table
+  on top of the one that applies, so its tile figure (8.34 mW) lies above
+  the Liberty's (run "Scan flop internal power from the Liberty").
+* The ECO's goals on cells and rerouted nets were set once the first routed
+  attempts had shown how many nets the router takes up besides those whose
+  pins change (run "First functional ECO").
+* Full load is 0.8% under release 1.1's 38.67 mW, the two-channel share 0.7
+  points under its limit, and the top's setup margin +0.225 ns.
+* The bench's new runs leave some outcomes unseen: an index of 31 or 127
+  behaves alike in both releases, an index past the code's last chip shows
+  the change only on codes whose first chips include a 1, and a fault in an
+  index register shows only at the second code end (verification document,
+  "Reference model and cases").
+* The block has no memory test and no scan patterns. Density rules were not
+  run.
+
 Release 1.2
 -----------
 

@@ -143,6 +143,15 @@ on the start sample. ``make eco1-source`` applies the patch to a copy of the
 sources in ``build/eco1`` and writes the copy's cases there, and the ECO
 levels' sign-off runs the copy's testbench on them.
 
+These runs leave some of release 1.3's change unseen. An index of 31 on a
+20-chip code, or of 127 on a 100-chip code, goes to 0 at its next step in
+release 1.2 as well, so a run with those values cannot tell the releases
+apart. An index past its code's last chip reads 0 chips in both releases up
+to the next code end, and after it the records differ only where the code's
+first chips are 1, so the change shows on some PRNs' codes and not on
+others. A fault in an index register shows only at the second code end, as
+for the release 1.2 items above.
+
 Case files
 ----------
 
