@@ -94,8 +94,8 @@ floorplan document.
   gates' proofs, the register unit's proof against release 1.1's and the
   control bus watcher's failing case, both levels' flows through placement
   with the tile's equivalence proof, the early sign-off checks, the floorplan
-  checks and the clock-gating share. From a clean checkout of commit 81c5c34, beside a sign-off run,
-  it took 932 s.
+  checks and the clock-gating share. From a clean checkout of commit
+  6345961, with an empty home folder, it took 897 s.
 - `make signoff` builds release 1.2's levels to GDS, runs the sign-off command
   on the tile and then on the top, and runs `make measure` (power, reset from
   X, scan shift, flat timing, utilization, the tile's placed area). It then
