@@ -9,9 +9,9 @@ made as an ECO on the routed databases. The outline, pins, pin order, supply
 grid, clock tree and every flop and start cell stay where release 1.2 put
 them. The release is commit 6110737 with the documents that record its run
 (run 27), made by ``make signoff``, ``make handoff-eco1`` and ``make
-view-check-eco1`` from a clean checkout of that commit. Release 1.2 stays
-what ``make`` builds from the RTL, and releases 1.1 and 1.0 stay buildable
-from their own commits, 6b5a9a8 and 15e13c7.
+view-check-eco1`` from a clean checkout of that commit. Release 1.2, commit
+a754b0c, stays what ``make`` builds from the RTL, and releases 1.1 and 1.0
+stay buildable from their own commits, 6b5a9a8 and 15e13c7.
 
 What changed
 ~~~~~~~~~~~~

@@ -102,7 +102,8 @@ floorplan document.
   applies the ECO to those routed layouts (`make eco1-layouts`), checks the
   frozen items and the supply feed points, signs off `olt_tile_eco1` and
   `olt_top_eco1` and measures them. It exits with an error while the area
-  measurement fails, as it does at both releases.
+  measurement fails, as it does at both releases. `make signoff-eco1` signs
+  off and measures the ECO levels alone, on release 1.2's routed layouts.
 - `make handoff` and `make handoff-eco1` write and check the hand-off views
   of release 1.2 and of release 1.3 in `build/handoff` and
   `build/handoff_eco1`: GDS, LEF, Liberty at three corners from sign-off's
