@@ -15,13 +15,5 @@ PNR = PNR_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 # Equivalence of a layout netlist against the RTL, with scan held off
 EQUIVALENCE = $(PYTHON) tools/equivalence.py --synth $(SYNTH_TOOL) --checker $(EQCHECK_TOOL) --threads $(THREADS)
 
-# Versions for the run records
-tool-versions:
-	@$(SYNTH_TOOL) --version
-	@$(PNR_TOOL) --version
-	@$(EQCHECK_TOOL) --version
-
-.PHONY: tool-versions
-
 # Register pins at which a patched netlist differs from the frozen one
 ECO_POINTS = $(PYTHON) tools/eco_points.py --checker $(EQCHECK_TOOL) --threads $(THREADS)
