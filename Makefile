@@ -85,3 +85,6 @@ include signoff.mk
 
 # ECOs on the routed layouts
 include flow/eco/eco1.mk
+
+# Programs that the build calls, checked before the first stage
+include tools/programs.mk

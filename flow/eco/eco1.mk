@@ -68,6 +68,9 @@ $(TOP_ECO1_NETLIST): $(ECO1_SRC)/rtl.sum constraints/olt_top.sdc tools/synth.tcl
 
 .PHONY: eco1-source synth-eco1
 
+# SMT solver of the patch's proofs that a reused net equals its cone
+ECO_SOLVER ?= z3
+
 # Patch of the tile
 # The checker lists the register pins whose next state differs between the
 # frozen and the patched netlists, and the patch copies their fan-in cones
@@ -81,7 +84,7 @@ $(TILE_ECO1_DIR)/patch/changed.txt: $(TILE_BASE_NETLIST) $(TILE_ECO1_NETLIST) to
 
 $(TILE_ECO1_PATCH): $(TILE_ECO1_DIR)/patch/changed.txt $(TILE_BASE_FINAL)/olt_tile.v scripts/eco_patch.py
 	$(PYTHON) scripts/eco_patch.py --netlist $(TILE_ECO1_NETLIST) --top olt_tile --lib $(SLOW_LIB) \
-		--changed $< --layout $(TILE_BASE_FINAL)/olt_tile.v --tcl $@ --summary $(@D)/summary.json
+		--changed $< --layout $(TILE_BASE_FINAL)/olt_tile.v --tcl $@ --solver $(ECO_SOLVER) --summary $(@D)/summary.json
 
 # Layout of the tile's patch on the routed release 1.2 tile
 TILE_ECO1_ENV = $(TILE_ENV) RESULTS_DIR=$(TILE_ECO1_DIR) ECO_LEVEL=tile ECO_START=../olt_tile/final/olt_tile \
@@ -153,7 +156,7 @@ $(TOP_ECO1_DIR)/patch/changed.txt: $(TOP_BASE_NETLIST) $(TOP_ECO1_NETLIST) $(TIL
 $(TOP_ECO1_PATCH): $(TOP_ECO1_DIR)/patch/changed.txt $(TOP_BASE_FINAL)/olt_top.v scripts/eco_patch.py
 	$(PYTHON) scripts/eco_patch.py --netlist $(TOP_ECO1_NETLIST) --top olt_top \
 		$(foreach lib,$(SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE_BASE_SLOW_LIB),--lib $(lib)) \
-		--changed $< --layout $(TOP_BASE_FINAL)/olt_top.v --tcl $@ --summary $(@D)/summary.json
+		--changed $< --layout $(TOP_BASE_FINAL)/olt_top.v --tcl $@ --solver $(ECO_SOLVER) --summary $(@D)/summary.json
 
 # Layout of the top's patch on the routed release 1.2 top
 # On the worst path into each patched register, a logic gate that drives
