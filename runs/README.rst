@@ -538,3 +538,14 @@ in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 283,411
      - 28_release_1_3_repeat
+   * - 29
+     - 98f2a5e
+     - block, program check with the solver off the search path
+     - stopped before the first stage: ``make signoff``, ``signoff-eco1`` and ``handoff-eco1`` name ``z3`` as missing and exit 2
+     -
+     -
+     -
+     -
+     -
+     -
+     - 29_program_check
