@@ -549,3 +549,36 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      -
      - 29_program_check
+   * - 30
+     - 98f2a5e
+     - tile ECO, clean checkout, after the program check
+     - SIGNOFF PASS with the record check; all 98 recorded figures equal run 27's
+     - +0.406
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 348,905
+     - 30_release_1_3_rebuild
+   * - 30
+     - 98f2a5e
+     - top ECO, clean checkout, after the program check
+     - SIGNOFF PASS with the record check; hand-off 23 of 23, view check 54 of 54
+     - +0.225
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 283,411
+     - 30_release_1_3_rebuild
+   * - 30
+     - 98f2a5e
+     - block ECO, flat
+     - own measurements, 5 of 6 pass (area fails); full load 38.37 mW
+     - +0.205
+     - 0
+     - +0.098
+     -
+     -
+     -
+     - 30_release_1_3_rebuild
