@@ -18,7 +18,9 @@ to 0, and the identification word carries a revision field
 6110737 gives SIGNOFF PASS for release 1.2's tile and top and for the ECO
 levels `olt_tile_eco1` and `olt_top_eco1`, lock check included, and every
 measurement of a requirement passes at both releases (release run, run 27).
-Run 28 repeated it from commit c9f0872 with the same figures. The project's
+Run 28 repeated it from commit c9f0872 with the same figures, and run 30
+from commit 98f2a5e, which checks for every program that the build needs
+before its first stage (run 29), with every recorded figure equal. The project's
 area measurement fails, as listed in `signoff/pending`: the ECO tile has
 348,994 um2 of placed cells against release 1.2's aim of 325,000 um2.
 Release 1.2 is what `make` builds from the RTL (commit a754b0c, run 25);
@@ -95,7 +97,8 @@ floorplan document.
   control bus watcher's failing case, both levels' flows through placement
   with the tile's equivalence proof, the early sign-off checks, the floorplan
   checks and the clock-gating share. From a clean checkout of commit
-  6345961, with an empty home folder, it took 897 s.
+  98f2a5e, with an empty home folder and a sign-off run sharing the machine,
+  it took 1,092 s (897 s alone at commit 6345961).
 - `make signoff` builds release 1.2's levels to GDS, runs the sign-off command
   on the tile and then on the top, and runs `make measure` (power, reset from
   X, scan shift, flat timing, utilization, the tile's placed area). It then
@@ -132,6 +135,18 @@ the project needs: its configurations are `signoff/olt_tile.toml`,
 `signoff/*.limits.toml`. Only SIGNOFF PASS at every level, with the project's
 measurements passing, signs the design off. The tools behind each step, and
 their versions, are listed in `tools/README.rst`.
+
+Beyond the synthesis, layout, simulation and equivalence tools and the
+sign-off command, `make signoff` needs Python 3.11 or later, KLayout, the Z3
+SMT solver (`z3`, for the ECO patch's proofs), GNU patch, rsync and the usual
+POSIX utilities, and the sign-off command itself calls Verilator, Yosys,
+OpenROAD, KLayout, Magic and Netgen. `make ci` needs SymbiYosys with
+yosys-smtbmc and Yices instead of KLayout, Magic, Netgen and the solver.
+`make ci`, `make signoff`, `make signoff-eco1`, `make handoff` and `make
+handoff-eco1` look up their programs first and stop before the first stage,
+naming each one that is missing (commit 98f2a5e, run 29). `make
+tool-versions` prints the version of every program, and `tools/README.rst`
+lists them with the steps that use them.
 
 ## Checked once, and not checked
 
