@@ -97,8 +97,8 @@ floorplan document.
   control bus watcher's failing case, both levels' flows through placement
   with the tile's equivalence proof, the early sign-off checks, the floorplan
   checks and the clock-gating share. From a clean checkout of commit
-  98f2a5e, with an empty home folder and a sign-off run sharing the machine,
-  it took 1,092 s (897 s alone at commit 6345961).
+  f218acd, with an empty home folder, it took 1,158 s (1,092 s at commit
+  98f2a5e beside a sign-off run, 897 s at commit 6345961).
 - `make signoff` builds release 1.2's levels to GDS, runs the sign-off command
   on the tile and then on the top, and runs `make measure` (power, reset from
   X, scan shift, flat timing, utilization, the tile's placed area). It then
