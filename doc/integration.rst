@@ -336,14 +336,15 @@ Release each reset with its clock running. While ``test_mode`` is high, each
 reset comes straight from its port and bypasses its synchronizer, so
 ``test_mode`` must be low whenever a reset is released in operation.
 
-At power-up, assert both resets, run both clocks and release both. The
-sequence verified is the testbench's: both resets fall before the first clock
-edge, while ``test_mode`` is high for the first nanosecond so that they reach
-every flop straight from the ports, stay low for 10 ``clk_reg`` cycles with
-``test_mode`` low, and rise together. After the core's reset ends, the
-core takes no register request for 16 cycles. After the register port's reset
-ends, the port takes no request until it has seen the core idle through its
-refilled synchronizers, at least 4 register cycles.
+At power-up, assert both resets, run both clocks and release both. The sequence
+verified is the testbench's: both resets fall before the first clock edge,
+while ``test_mode`` is high for the first nanosecond so that they reach every
+flop straight from the ports, stay low for 10 ``clk_reg`` cycles with
+``test_mode`` low, and rise together. ``test_mode`` may stay low at power-up;
+the testbench's pulse serves its two-state simulation only. After the core's
+reset ends, the core takes no register request for 16 cycles. After the
+register port's reset ends, the port takes no request until it has seen the
+core idle through its refilled synchronizers, at least 4 register cycles.
 
 A reset of one domain leaves the other running. The table sums up the
 outcomes, which the interface document gives in full (Hollandite-OLT

@@ -161,8 +161,9 @@ The register port is a four-phase request/acknowledge port on ``clk_reg``:
 
 Every request is acknowledged, including those to reserved addresses, which
 read 0 and ignore writes. An access takes the handshake across the two clocks
-both ways, about 6 register cycles, plus any wait for the control bus or the
-model memory.
+both ways. With the control bus idle, it takes 9 to 12 register cycles from
+raising ``reg_req`` to seeing ``reg_ack`` high, plus any wait for the control
+bus or the model memory.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -322,7 +323,9 @@ With five tiles, ``ID`` therefore reads 0x4F4C0105 in releases 1.0 to 1.2 and
 A clearing write to ``GUARD_TICKS`` or ``DROP_COUNT`` wins over an increment in
 the same cycle. A set of an ``UNDERRUN`` bit wins over its clear. A write to
 ``CHAN_ENABLE`` in the cycle of a boundary decision acts from the next
-boundary. A new ``INTERVAL`` acts from the next valid sample.
+boundary. A write acts at every boundary whose tagged sample reaches the sample
+port after ``reg_ack`` rises for it, and at none whose tagged sample was there
+before ``reg_req`` rose. A new ``INTERVAL`` acts from the next valid sample.
 
 Model memory
 ~~~~~~~~~~~~
@@ -336,9 +339,13 @@ While a channel is enabled and its shadow words are not loaded, the feeder
 reads the slot at ``MDL_RPTR``, writes its four words into the tile's shadow
 registers, advances ``MDL_RPTR`` and marks the shadow loaded. It takes the
 channels in ascending order. Loaded shadow words are consumed at the next
-boundary at which the channel runs. While a channel's enable is clear its
-shadow words are discarded, so a channel never starts on words from an
-earlier run.
+boundary at which the channel runs. A slot is in the tile within 200 core
+cycles after ``reg_ack`` rises for the write that makes it loadable. The
+collector's snapshot reads take the control bus until at most 154 cycles after
+an epoch's tagged sample stood at the port, with five channels running, and a
+load takes 8 cycles, for the channel and for each lower one. While a channel's
+enable is clear its shadow words are discarded, so a channel never starts on
+words from an earlier run.
 
 The feeder has priority over the host at the model memories. A host access
 waits while the feeder reads, so a host write to the slot that the feeder reads
@@ -532,12 +539,17 @@ The host reaches tile register a of channel t at 0x800 + 0x100 t + a.
      - ``SHADOW``
      - RO
      - 31:0
-     - shadow carrier frequency, carrier rate, code frequency, code rate
+     - shadow carrier frequency, carrier rate, code frequency, code rate: the
+       words the feeder wrote last, whether loaded, consumed or discarded
    * - 0x40 to 0x57
      - ``SNAPSHOT``
      - RO
      - 27:0
      - the last finished epoch's accumulators, in record order
+
+Written while the channel runs, ``SPACING``, ``NOISE_OFFSET`` and the chip-0
+states act at once, the secondary codes from the next code end, and the other
+start values at the next start.
 
 In normal operation you write a start chip from 0 to 10,229 and secondary
 indices below the codes' lengths (20, 100, 4 and 100 chips). A secondary index

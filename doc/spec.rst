@@ -472,7 +472,8 @@ record's values::
     n  = floor((115 * dw - 3 * da + 98304) / 196608)
     U  = wrap32(U + da + 65536 * n)
 
-The model is exact, so the division is a floor division of integers.
+The model is exact, so the division is a floor division of integers. A
+dropped record still updates its channel's pa, w and U.
 
 Dump collector and record
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,9 +481,12 @@ Dump collector and record
 After each boundary the collector reads the snapshot of every channel that ran
 in the ending epoch, in channel order, runs the CORDIC twice per channel, and
 writes one 26-word record per channel into the dump buffer. The record layout
-is in the interface document (Hollandite-OLT interface). A record is written only if the buffer has room
-for all 26 words when the record begins; otherwise it is dropped, whole, and
-``DROP_COUNT`` counts it.
+is in the interface document (Hollandite-OLT interface). A record is written
+only if the buffer has room for all 26 words when the record begins; otherwise
+it is dropped, whole, and ``DROP_COUNT`` counts it. The room is judged when the
+collector starts the record, at most 135 cycles after the epoch's tagged sample
+at the port, and words that the DMA takes before then count as room, except
+those taken in the last two cycles.
 
 An epoch's work ends within 1,400 cycles, counted from the tagged sample at the
 sample port to the last word of that epoch's last record leaving the dump port
