@@ -8,6 +8,10 @@ import sys
 from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbpq?|sdfrbpq?|dfrbp|dllr|dlhq|dlhr|slgcp|lgcp)_")
+TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+
+# Register pins of the checker's points
+POINT_PINS = {"data": "D", "clear": "RESET_B"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-F_xXzZ]+|\d+|[()\[\]{},;:.=]")
 
 
@@ -468,12 +472,22 @@ def copy_cones(netlist, outputs, changed, prefix, reuse=None, used=None):
 
     for point in changed:
         instance, _, pin = point.rpartition(":")
-        pin = {"data": "D"}.get(pin, pin)
+        pin = POINT_PINS.get(pin, pin)
         if instance not in netlist.instances:
             sys.exit(f"eco_patch: changed register {instance} is not in the new netlist")
         master, pins = netlist.instances[instance]
         if pin not in pins or len(pins[pin]) != 1:
             sys.exit(f"eco_patch: {instance} has no single pin {pin}")
+
+        # Give each pin that a tie cell drives a tie cell of its own, as the
+        # layout flow does, so that no tie cell drives pins across the block
+        driver = netlist.drivers.get(pins[pin][0])
+        if driver and driver[0] and TIE.match(netlist.instances[driver[0]][0]):
+            tie = f"{prefix}_tie_{sanitize(instance)}"
+            cells[tie] = [(driver[1], ("new", tie))]
+            masters[tie] = netlist.instances[driver[0]][0]
+            endpoints.append((instance, pin, ("new", tie)))
+            continue
         endpoints.append((instance, pin, reference(pins[pin][0])))
     return cells, masters, endpoints
 

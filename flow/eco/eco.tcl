@@ -113,8 +113,14 @@ proc apply_patch {cells pins endpoints} {
   }
   foreach pair $resolved {
     lassign $pair iterm net
-    if {[$iterm getNet] ne "NULL"} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      # Let a pin leave a net that the flow holds, such as the reset tree's,
+      # and hold the net again
+      set held [$old isDoNotTouch]
+      $old setDoNotTouch 0
       $iterm disconnect
+      $old setDoNotTouch $held
     }
     $iterm connect $net
   }
@@ -173,10 +179,26 @@ proc sweep_dead {kept} {
           lappend nets [$iterm getNet]
         }
       }
+
+      # Release the held nets of a swept reset tree buffer, and hold those
+      # that stay
+      set held {}
+      foreach net $nets {
+        if {[$net isDoNotTouch]} {
+          lappend held [$net getName]
+          $net setDoNotTouch 0
+        }
+      }
       odb::dbInst_destroy $inst
       lappend removed $name
       foreach net $nets {
         release_net $net removed
+      }
+      foreach net_name $held {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+          $net setDoNotTouch 1
+        }
       }
     }
   }
