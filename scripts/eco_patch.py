@@ -484,9 +484,10 @@ def copy_cones(netlist, outputs, changed, prefix, reuse=None, used=None):
         driver = netlist.drivers.get(pins[pin][0])
         if driver and driver[0] and TIE.match(netlist.instances[driver[0]][0]):
             tie = f"{prefix}_tie_{sanitize(instance)}"
-            cells[tie] = [(driver[1], ("new", tie))]
+            tie_net = f"{prefix}_{sanitize(instance)}_{pin}"
+            cells[tie] = [(driver[1], ("new", tie_net))]
             masters[tie] = netlist.instances[driver[0]][0]
-            endpoints.append((instance, pin, ("new", tie)))
+            endpoints.append((instance, pin, ("new", tie_net)))
             continue
         endpoints.append((instance, pin, reference(pins[pin][0])))
     return cells, masters, endpoints
