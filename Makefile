@@ -85,6 +85,7 @@ include signoff.mk
 
 # ECOs on the routed layouts
 include flow/eco/eco1.mk
+include flow/eco/eco2.mk
 
 # Programs that the build calls, checked before the first stage
 include tools/programs.mk

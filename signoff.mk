@@ -6,11 +6,11 @@ TOP_SIGNOFF ?= $(BUILD)/olt_top/signoff
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Build both levels to GDS, then judge the tile, the top and the project's
-# own measurements, in that order, and then the first ECO's levels and their
+# own measurements, in that order, and then each ECO's levels and their
 # measurements. Each top's run reads its tile's report. SIGNOFF_FLAGS adds
 # options to every run, such as --record for the run that the README quotes.
-# The measurements of both releases run even when the first fail, and the
-# target fails if either does.
+# The measurements of every release run even when an earlier one fails, and
+# the target fails if any does.
 signoff: finish-tile views-tile finish-top
 	$(MAKE) --no-print-directory power-sources-check
 	$(SIGNOFF) run signoff/olt_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(TILE_SIGNOFF)
@@ -24,6 +24,7 @@ signoff: finish-tile views-tile finish-top
 		MEASURE_TOP_SPEF_typ=$(TOP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 		MEASURE_TOP_SPEF_fast=$(TOP_SIGNOFF)/parasitics/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 # Hand-off views
