@@ -67,12 +67,14 @@ UTILITIES := awk basename cat cmp cp cut date diff find grep head mkdir mv rm se
 PROGRAMS_ci := python signoff verilator yosys openroad gatesyn laypnr eqcheck poppy sby smtbmc yices patch rsync
 PROGRAMS_signoff := python signoff verilator yosys openroad klayout magic netgen gatesyn laypnr eqcheck poppy solver patch rsync
 PROGRAMS_signoff-eco1 := $(PROGRAMS_signoff)
+PROGRAMS_signoff-eco2 := $(PROGRAMS_signoff)
 PROGRAMS_handoff := python gatesyn laypnr klayout yosys
 PROGRAMS_handoff-eco1 := python gatesyn laypnr eqcheck klayout yosys solver patch rsync
+PROGRAMS_handoff-eco2 := $(PROGRAMS_handoff-eco1)
 PROGRAM_ROLES := python signoff gatesyn laypnr eqcheck poppy verilator yosys openroad klayout magic netgen sby yices solver patch rsync
 
 # Stop before the first stage of a checked goal when a program is missing
-PROGRAMS_CHECKED := $(filter ci signoff signoff-eco1 handoff handoff-eco1,$(MAKECMDGOALS))
+PROGRAMS_CHECKED := $(filter ci signoff signoff-eco1 signoff-eco2 handoff handoff-eco1 handoff-eco2,$(MAKECMDGOALS))
 program_missing = $(if $(shell command -v $(PROGRAM_$(1)) 2>/dev/null),,$(1))
 python_old = $(if $(shell $(PYTHON) -c 'import sys; print(sys.version_info >= (3, 11))' 2>/dev/null | grep True),,python)
 utility_missing = $(if $(shell command -v $(1) 2>/dev/null),,$(1))
