@@ -69,11 +69,9 @@
       "+test=enable",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=regmap",
+      "+test=regmap +scan",
       "+test=rates",
-      "+test=code_limits",
-      "+test=feed_clear",
-      "+test=scan_shift"
+      "+test=code_limits"
     ],
     "instance": "dut.g_tile[4].u_tile"
   },

@@ -150,11 +150,13 @@ eco2-layouts: eco1-tile views-tile-eco1 eco2-top views-top-eco2
 
 .PHONY: eco2-top views-top-eco2 eco2-layouts
 
-# Removed cells in the top's frozen table
+# Removed cells in the top's frozen table, and a check of both levels'
+# tables; the tile's is the first ECO's
 eco2-frozen: $(TOP_ECO2_DIR)/5_4_eco.odb scripts/eco_frozen.py
 	$(PYTHON) scripts/eco_frozen.py --removed $(TOP_ECO2_DIR)/reports/eco_removed.txt --config signoff/olt_top_eco2.toml --write
 
-eco2-frozen-check: $(TOP_ECO2_DIR)/5_4_eco.odb scripts/eco_frozen.py
+eco2-frozen-check: $(TILE_ECO1_DIR)/5_3_fill.odb $(TOP_ECO2_DIR)/5_4_eco.odb scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --removed $(TILE_ECO1_DIR)/reports/eco_removed.txt --config signoff/olt_tile_eco2.toml --check
 	$(PYTHON) scripts/eco_frozen.py --removed $(TOP_ECO2_DIR)/reports/eco_removed.txt --config signoff/olt_top_eco2.toml --check
 
 # Fail if the configurations' supply sources are not the grids' ones
