@@ -312,13 +312,13 @@ count:
      - 0x4F4C
    * - 15:8
      - revision
-     - 1 in releases 1.0 to 1.2, 2 in release 1.3
+     - 1 in releases 1.0 to 1.2, 2 in releases 1.3 and 1.4
    * - 7:0
      - tile count
      - NUM_TILES
 
 With five tiles, ``ID`` therefore reads 0x4F4C0105 in releases 1.0 to 1.2 and
-0x4F4C0205 in release 1.3.
+0x4F4C0205 in releases 1.3 and 1.4.
 
 A clearing write to ``GUARD_TICKS`` or ``DROP_COUNT`` wins over an increment in
 the same cycle. A set of an ``UNDERRUN`` bit wins over its clear. A write to
@@ -345,7 +345,10 @@ collector's snapshot reads take the control bus until at most 154 cycles after
 an epoch's tagged sample stood at the port, with five channels running, and a
 load takes 8 cycles, for the channel and for each lower one. While a channel's
 enable is clear its shadow words are discarded, so a channel never starts on
-words from an earlier run.
+words from an earlier run. A load that the channel's enable clear meets before
+the load finishes leaves ``MDL_RPTR`` and the loaded flag as they were, and the
+slot waits for the channel's next run, even if the enable is set again before
+the load would have finished.
 
 The feeder has priority over the host at the model memories. A host access
 waits while the feeder reads, so a host write to the slot that the feeder reads
@@ -563,7 +566,7 @@ release:
 
    * - start value
      - releases 1.0 to 1.2
-     - release 1.3
+     - releases 1.3 and 1.4
    * - ``CODE_CHIP`` above 10,229
      - The chip counts up to 16,383 and wraps to 0 without loading the chip-0
        states or making a code end, so the channel loses the satellite until

@@ -152,6 +152,18 @@ first chips are 1, so the change shows on some PRNs' codes and not on
 others. A fault in an index register shows only at the second code end, as
 for the release 1.2 items above.
 
+Release 1.4's patch (``eco/eco2.patch``) applies on top of release 1.3's and
+changes two runs. ``enable`` goes on for seven more epochs with new slots for
+channel 0 alone, while channels 1, 3 and 4 run on without slots. Right after
+two boundaries, while channel 0's reload waits for the collector, the host
+clears channel 0's enable (kind 7): the first time until a later enable, the
+second time setting it again before the load could finish. The reads of
+``MDL_RPTR`` and ``SHADOW`` around each clear are printed. ``regmap`` runs with
+``+scan``, which puts the scan test below between the setup and the case.
+``make eco2-source`` applies both patches to a copy of the sources in
+``build/eco2`` and writes the copy's cases there, and the second ECO's levels'
+sign-off runs the copy's testbench on them.
+
 Case files
 ----------
 
@@ -226,6 +238,13 @@ a delay D.
        cycles, from the D-th ``clk_core`` rising edge after ``reg_req`` rose
        (the first edge for D = 0); it must be acknowledged, and only after the
        core reset
+   * - 7
+     - write that the host starts D ``clk_core`` cycles after the first
+       boundary that its epoch tracker sees after the issue cycle (release
+       1.4's testbench)
+
+In release 1.4's testbench, bit 24 of the kind word makes the host print the
+operation with its start and acknowledge cycles and the data read.
 
 A run has three phases:
 
@@ -247,6 +266,22 @@ A run has three phases:
 #. Drain. After the last line the inputs stay idle with ``dump_ready`` high.
    The testbench waits up to 50,000 cycles for the remaining expected words
    and host operations, then 2,000 cycles more to see that no word follows.
+
+With ``+scan`` (release 1.4's testbench), a scan test runs after the setup
+reset and before the setup operations. The host writes every read-write tile
+register and three model slots of every channel, enables all channels and
+reads everything back, and a tick starts the channels. Then ``test_mode`` and
+``scan_en`` go high, both clocks run at 40 ns, and ``scan_in``, the samples,
+the valid, the tick and ``dump_ready`` take random values for 225 cycles, with
+no register request. A boundary and its collection fall inside the shift.
+``scan_en`` falls, ``test_mode`` falls after one more edge, six functional
+edges follow with the inputs quiet, and both resets are asserted for 10
+``clk_reg`` cycles. In the RTL a model word that the feeder writes stands at
+a tile's pins in the last shift cycle, so the capture edge loads it into the
+tile's registers and the first functional edges meet registers that test mode
+has just changed. The design's assertions stay on throughout. The dump
+monitor, the epoch tracker, the acknowledge checks and the clock-gate watches
+stand aside while ``test_mode`` or ``scan_en`` is high.
 
 Reset paths
 -----------
@@ -277,7 +312,11 @@ low.
      - as every run
      - 13 register resets, five from stimulus lines and eight from kind 5
        operations, asserted and released with ``test_mode`` low
-   * - the other nine
+   * - ``regmap`` with ``+scan``
+     - as every run
+     - one core and one register reset together after the scan test,
+       asserted and released with ``test_mode`` low
+   * - the other eight
      - as every run
      - none
 
@@ -329,7 +368,9 @@ Runs
      -
    * - ``enable``
      - enables and disables mid-epoch, a re-enable shortly before a boundary
-       with no new slot, and ``INTERVAL`` changes
+       with no new slot, and ``INTERVAL`` changes; in release 1.4's
+       testbench, a channel cleared while its reload waits for the collector,
+       and cleared and set again in that window
      - DR-3, DR-14
    * - ``reset_core``
      - core resets in mid-traffic and during requests (kind 6) at several
@@ -341,7 +382,8 @@ Runs
      - DR-4, DR-12, DR-13
    * - ``regmap``
      - reset values and access types of every register, reserved addresses,
-       tile registers and model memory
+       tile registers and model memory; in release 1.4's testbench, after the
+       scan test with the design's assertions on
      -
    * - ``rates``
      - all five channels on large rate words of both signs, whose lower frequency
@@ -425,7 +467,8 @@ Checks
        as "Clock gates of disabled channels" sets out. Checked by the probe.
    * - case files
      - Each file exists and holds exactly the number of entries that
-       ``length.hex`` gives, host kinds are 0 to 6, the end marker is last,
+       ``length.hex`` gives, host kinds are 0 to 6 (0 to 7 in release 1.4's
+       testbench), the end marker is last,
        and no setup operation follows a traffic operation.
    * - watchdog
      - A run that makes no progress (no stimulus line, host operation or dump
@@ -618,8 +661,13 @@ What is not checked
 
 * Signal processing is checked only through the comparison with the model.
   The testbench knows no correlator, NCO or CORDIC result of its own.
-* Scan chains and test mode. ``scan_en`` stays low, and ``test_mode`` is high
-  only for the setup reset's assertion, before the first clock edge.
+* Scan chains. In the RTL ``scan_in`` reaches no flop, so the scan test of
+  release 1.4's ``regmap`` run only opens every clock gate while the logic
+  runs on random inputs. The chains are flushed in the netlists by the
+  project's own scan simulation. In the other runs ``scan_en`` stays low, and
+  ``test_mode`` is high only for the setup reset's assertion.
+* Test mode followed by functional edges without a reset, beyond the six
+  quiet edges of the scan test.
 * Clock gates other than the tiles' trunk and channel gates, such as the
   top's unit gates and the tiles' register and read gates.
 * Clock-domain crossings, metastability and timing, which sign-off checks.
@@ -651,3 +699,17 @@ trunk gate enable tied high (``idle``). The channel clock check failed on a
 copy of the RTL with the channel gate's test enable inverted (``two_channel``
 and ``enable``) and on the final tile netlist with that gate's test input
 tied high (``two_channel``).
+
+Release 1.4's runs were seen to fail on release 1.3's RTL with release 1.4's
+testbench, in Verilator. ``enable`` failed at the read 1,500 cycles after the
+first clear (``read 0x0000000b, expected 0x0000000a`` from ``MDL_RPTR``). The
+second clear, set again before the load could finish, gives the same pointer
+in both releases, so only the first clear and the reload after it tell them
+apart. ``regmap`` with ``+scan`` failed with 1,718 assertion failures in the
+shift, from twelve register assertions of ``tile_regs`` (``a_kept`` of the
+generator states and shadow words, ``a_aq_kept``, ``a_bq_kept`` and nine of
+the ``*_kept`` group). A copy of release 1.4's RTL whose register assertions
+lacked the guard at the first edge after test mode failed with 169 assertion
+failures at that edge. That guard is reached only because the feeder's write
+falls in the last shift cycle, which follows from the RTL's timing and the
+testbench's fixed random seed.
