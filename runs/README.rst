@@ -582,3 +582,58 @@ in the last column gives the paths, the diagnosis and the fix.
      -
      -
      - 30_release_1_3_rebuild
+   * - 31
+     - c7b1184
+     - top, second ECO on release 1.3
+     - routed; two patch stages failed (held reset net, swept reset buffer) before this
+     - +0.317 (flow)
+     - 0
+     - +0.144 (flow)
+     - 0
+     - 0
+     - 284,594
+     - 31_second_eco
+   * - 31
+     - 75bec7b
+     - tile, second ECO (release 1.3's tile)
+     - sign-off: every check but record passes
+     - +0.406
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 348,905
+     - 31_second_eco
+   * - 32
+     - d818c10
+     - tile, second ECO, clean checkout
+     - SIGNOFF PASS with --record
+     - +0.406
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 348,905
+     - 32_release_1_4
+   * - 32
+     - d818c10
+     - top, second ECO, clean checkout
+     - SIGNOFF PASS with --record; hand-off 23 of 23
+     - +0.224
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 284,594
+     - 32_release_1_4
+   * - 32
+     - d818c10
+     - block, second ECO, flat
+     - own measurements, 5 of 6 pass (area fails); full load 38.37 mW
+     - +0.205
+     - 0
+     - +0.098
+     -
+     -
+     -
+     - 32_release_1_4

@@ -47,6 +47,30 @@ olt_tile_eco1,setup_slack_ns,0.405753
 olt_tile_eco1,synth_cells,18514
 olt_tile_eco1,timed_endpoints,18662
 olt_tile_eco1,wire_length_um,969599
+olt_tile_eco2,bench_ack_cycles_max,16
+olt_tile_eco2,bench_dropped,0
+olt_tile_eco2,bench_epoch_cycles,271
+olt_tile_eco2,bench_epochs,7
+olt_tile_eco2,bench_epochs_with_records,6
+olt_tile_eco2,bench_guard_ticks,0
+olt_tile_eco2,bench_guard_ticks_read,4
+olt_tile_eco2,bench_host_ops,331
+olt_tile_eco2,bench_ready_low_cycles,0
+olt_tile_eco2,bench_records,30
+olt_tile_eco2,bench_underrun_mask,0
+olt_tile_eco2,bench_words,780
+olt_tile_eco2,cell_area_um2,348905
+olt_tile_eco2,core_area_um2,582226
+olt_tile_eco2,die_area_um2,598335
+olt_tile_eco2,excepted_endpoints,0
+olt_tile_eco2,exceptions,2
+olt_tile_eco2,hold_slack_ns,0.091183
+olt_tile_eco2,period_ns,7.142
+olt_tile_eco2,power_mw,8.34149
+olt_tile_eco2,setup_slack_ns,0.405753
+olt_tile_eco2,synth_cells,18514
+olt_tile_eco2,timed_endpoints,18662
+olt_tile_eco2,wire_length_um,969599
 olt_top,bench_ack_cycles_max,16
 olt_top,bench_dropped,0
 olt_top,bench_epoch_cycles,271
@@ -97,3 +121,28 @@ olt_top_eco1,setup_slack_ns,0.22464
 olt_top_eco1,synth_cells,15624
 olt_top_eco1,timed_endpoints,16146
 olt_top_eco1,wire_length_um,1.78862e+06
+olt_top_eco2,bench_ack_cycles_max,16
+olt_top_eco2,bench_dropped,0
+olt_top_eco2,bench_epoch_cycles,271
+olt_top_eco2,bench_epochs,7
+olt_top_eco2,bench_epochs_with_records,6
+olt_top_eco2,bench_guard_ticks,0
+olt_top_eco2,bench_guard_ticks_read,4
+olt_top_eco2,bench_host_ops,331
+olt_top_eco2,bench_ready_low_cycles,0
+olt_top_eco2,bench_records,30
+olt_top_eco2,bench_underrun_mask,0
+olt_top_eco2,bench_words,780
+olt_top_eco2,cell_area_um2,284594
+olt_top_eco2,core_area_um2,5.61112e+06
+olt_top_eco2,die_area_um2,5.6516e+06
+olt_top_eco2,excepted_endpoints,1116
+olt_top_eco2,exceptions,8
+olt_top_eco2,hold_slack_ns,0.121801
+olt_top_eco2,max_delays_ns,7.142
+olt_top_eco2,period_ns,7.142
+olt_top_eco2,power_mw,46.6369
+olt_top_eco2,setup_slack_ns,0.223936
+olt_top_eco2,synth_cells,15750
+olt_top_eco2,timed_endpoints,16064
+olt_top_eco2,wire_length_um,1.79327e+06
