@@ -11,7 +11,7 @@ registers are in the interface document (Hollandite-OLT interface), and the
 function in the specification (Hollandite-OLT specification).
 
 Figures that come from the layout are those of the final layout and its
-sign-off, the release run of release 1.3 (run 27), unless a table names
+sign-off, the release run of release 1.4 (run 32), unless a table names
 another run.
 
 Releases
@@ -20,9 +20,12 @@ Releases
 Release 1.3 is release 1.2's routed layout with a small change of function,
 made as an ECO: the outline, pins, pin order, supply grid, clock tree and
 every flop are those of release 1.2, so a chip floorplanned around release
-1.2 takes release 1.3 as it is. Its views are written from the ECO's layouts
-(``make handoff-eco1`` puts them in ``build/handoff_eco1``), and those of
-release 1.2 stay buildable (``make handoff``).
+1.2 takes release 1.3 as it is. Release 1.4 repairs three faults of release
+1.3 by a second ECO on its routed top, and keeps release 1.3's tile, outline,
+pins, grid, clock tree and flops. Its views are written from the second
+ECO's layouts (``make handoff-eco2`` puts them in ``build/handoff_eco2``),
+and those of releases 1.3 and 1.2 stay buildable (``make handoff-eco1`` and
+``make handoff``).
 
 For software, two things differ, and nothing else at the ports, cycle for
 cycle (interface document, register map and tile registers):
@@ -32,7 +35,7 @@ cycle (interface document, register map and tile registers):
 
    * - item
      - releases 1.0 to 1.2
-     - release 1.3
+     - releases 1.3 and 1.4
    * - ``ID`` (0x000)
      - 0x4F4C0105
      - 0x4F4C0205: bits 15:8 are a revision field, 1 before and 2 now, and the
@@ -47,7 +50,11 @@ cycle (interface document, register map and tile registers):
      - reads 0 chips and counts on until it wraps at 31 or 127
      - reads 0 chips until the next code end, where it goes to 0
 
-Software that must serve every release reads ``ID`` once after reset and
+Release 1.4 changes one outcome for software: a channel whose enable is
+cleared while its slot is being loaded keeps ``MDL_RPTR`` and the slot, where
+release 1.3 used the slot up (interface document, "Model memory"). ``ID``
+reads 0x4F4C0205 in both, so software cannot tell them apart by it. Software
+that must serve every release reads ``ID`` once after reset and
 takes the revision field. A driver that never writes a start chip above
 10,229 or an index past its code's last chip sees the same records from
 every release.
@@ -88,7 +95,7 @@ in the east arm, at the notch's inner edge. Sign-off's drop analysis took the
 current in at these ends, 3 um inside each, and the drop figures below hold
 only for a supply fed that way.
 
-.. list-table:: Supply of the block, release 1.3 (run 27)
+.. list-table:: Supply of the block, release 1.4 (run 32, equal to release 1.3's)
    :header-rows: 1
 
    * - figure
@@ -136,7 +143,7 @@ Pins
 
 Horizontal edges carry their pins on Metal2 and vertical edges on Metal3.
 Positions are in um from the bounding box's lower left (run 25). Release
-1.3's ECO keeps every pin where it was (run 27), and the
+1.3's and 1.4's ECOs keep every pin where it was (runs 27 and 32), and the
 abstract gives the exact place of each pin.
 
 .. list-table::
@@ -176,7 +183,7 @@ The latency below is the clock tree's delay from the block's clock port to
 the mean of its port registers, as sign-off measured it on the final layout.
 The port budgets count from that arrival.
 
-.. list-table:: Clocks (run 25, release 1.2; release 1.3 keeps the clock tree)
+.. list-table:: Clocks (run 25, release 1.2; releases 1.3 and 1.4 keep the clock tree)
    :header-rows: 1
 
    * - clock
@@ -267,7 +274,7 @@ at its clock port. The table gives one port of each group at the corner that
 binds it, for an input transition of 0.1 ns and 20 fF on each output, with
 the clock-to-output delays derated by 5% as described under Views.
 
-.. list-table:: Timing at the pins from release 1.3's hand-off views (run 28)
+.. list-table:: Timing at the pins from release 1.4's hand-off views (run 32)
    :header-rows: 1
 
    * - port
@@ -275,16 +282,16 @@ the clock-to-output delays derated by 5% as described under Views.
      - hold, fast
      - clock to output, slow (late) and fast (early)
    * - ``smp_valid``
-     - -0.235 ns
-     - 0.890 ns
+     - -0.233 ns
+     - 0.891 ns
      -
    * - ``epoch_tick``
-     - -1.719 ns
+     - -1.720 ns
      - 0.930 ns
      -
    * - ``dump_ready``
      - 0.447 ns
-     - 0.734 ns
+     - 0.702 ns
      -
    * - ``reg_req``
      - 0.081 ns
@@ -292,7 +299,7 @@ the clock-to-output delays derated by 5% as described under Views.
      -
    * - ``reg_wdata[0]``
      - 0.231 ns
-     - 0.031 ns
+     - 0.032 ns
      -
    * - ``dump_valid``
      -
@@ -301,7 +308,7 @@ the clock-to-output delays derated by 5% as described under Views.
    * - ``dump_data[0]``
      -
      -
-     - 4.760 ns, 1.754 ns
+     - 4.761 ns, 1.754 ns
    * - ``reg_ack``
      -
      -
@@ -311,13 +318,15 @@ the clock-to-output delays derated by 5% as described under Views.
      -
      - 1.420 ns, 0.523 ns
 
-Release 1.2's views (run 25) differ by at most 12 ps, at ``dump_ready``
-(hold 0.746 ns), and by 1 ps elsewhere.
+Release 1.3's views (run 28) differ by at most 32 ps, at ``dump_ready``
+(hold 0.734 ns), and by 2 ps elsewhere, and release 1.2's (run 25) by at most
+44 ps, at the same pin (hold 0.746 ns).
 
 Flat timing of the same paths with sign-off's parasitics agrees with the
 derated views within 1 ps at every one of these pins, at the slow, typical
-and fast corners (``make view-check-eco1``, run 28; ``make view-check`` gave
-the same for release 1.2 in run 25). The largest differences are in the late
+and fast corners (``make view-check-eco2``, run 32; ``make view-check-eco1``
+and ``make view-check`` gave the same for releases 1.3 and 1.2 in runs 28 and
+25). The largest differences are in the late
 clock-to-output of ``dump_data[0]``, ``reg_ack`` and ``reg_rdata[0]``, where
 the view gives up to 1 ps more than flat timing and so errs on the safe
 side. Nowhere is a view more than 0.5 ps optimistic, against the 10 ps that
@@ -373,8 +382,8 @@ Scan
 Full scan covers every flop of the block in 13 chains. The chains stay within
 one clock domain and no chain ends on a synchronizer's first stage, so the
 tester may drive both clocks from one source in shift. The lengths below were
-traced through the final netlists of run 25, and run 27 traced the same
-lengths through release 1.3's.
+traced through the final netlists of run 25, and runs 27 and 32 traced the
+same lengths through those of releases 1.3 and 1.4.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,111 @@
 Hollandite-OLT release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 repairs three faults of release 1.3, as a second ECO on release
+1.3's routed top. The tile, the outline, the pins, the pin order, the supply
+grid, the clock tree and every flop stay as release 1.3 has them. The
+release is commit d818c10 with the documents that record its run (run 32),
+made by ``make signoff``, ``make handoff-eco2`` and ``make view-check-eco2``
+from a clean checkout of that commit. The same checkout builds releases 1.3
+and 1.2, from which the ECOs start (``make handoff-eco1``, ``make
+handoff``).
+
+What changed
+~~~~~~~~~~~~
+
+* A channel whose enable is cleared before its slot's load finishes keeps
+  ``MDL_RPTR`` and the slot for its next run, even if the enable is set again
+  in the meantime. Release 1.3 finished such a load, advanced the pointer and
+  threw the words away, which happened whenever the clear came while the load
+  waited for the control bus, up to a few hundred cycles after a boundary.
+* The registers on the model memories' address, mask and data pins have no
+  reset, so a core reset can no longer move those pins inside the macros'
+  hold window and corrupt a word that must survive it. The project's
+  ``scripts/macro_input_resets.py`` checks the synthesized and routed tops
+  for it, and fails on release 1.3's.
+* The design's assertions are off in test mode and at the edges after it
+  whose past values come from it. In release 1.3 the tile's register
+  assertions fired in scan shift, where every gate is open.
+* ``ID`` is unchanged (0x4F4C0205), so software cannot tell release 1.4 from
+  release 1.3 by it.
+* The patch (``eco/eco2.patch``) applies on top of ``eco/eco1.patch``. Its
+  testbench extends ``enable`` with a channel cleared while its reload waits
+  for the collector, and runs ``regmap`` after a scan test (``+scan``), with
+  the design's assertions on. Both fail on release 1.3's RTL.
+* The ECO (``flow/eco/eco2.mk``) copies the cones of 76 register pins of the
+  top from the patched RTL's synthesis, 35 next states and 41 clears, gives
+  each cleared pin a tie cell, and sweeps 65 cells, among them a reset tree
+  buffer (run "Second functional ECO"). The levels ``olt_tile_eco2`` and
+  ``olt_top_eco2`` have their own sign-off configurations with release 1.2's
+  limits and a ``[frozen]`` table. The tile's is the first ECO's, against
+  release 1.2's tile, because the second ECO changes no cell of it.
+
+Status
+~~~~~~
+
+All six levels give SIGNOFF PASS, lock check included, and five of the
+project's six measurements pass at each release. The sixth, the tile's
+placed area, is release 1.2's aim and stays listed in ``signoff/pending``.
+
+.. list-table:: Release 1.4 against release 1.3 (run 32)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - setup and hold, top
+     - +0.225 ns, +0.122 ns
+     - +0.224 ns, +0.122 ns
+   * - setup and hold, flat
+     - +0.205 ns, +0.098 ns
+     - +0.205 ns, +0.098 ns
+   * - the register port's path into the read data, flat
+     - +1.046 ns
+     - +1.018 ns
+   * - top's placed cells, and cell area
+     - 16,152, 283,411 um2
+     - 16,281, 284,594 um2
+   * - cells added, removed and moved by the second ECO (goal)
+     -
+     - 194 (250), 65 (143), 0 (0); nets rerouted 471 (800)
+   * - full load, idle, two channels
+     - 38.37 mW, 6.0%, 44.3%
+     - 38.37 mW, 6.0%, 44.3%
+   * - utilization, tile and top
+     - 58.3%, 52.0%
+     - 58.3%, 52.1%
+   * - static drop, tile and top
+     - 0.024%, 0.119%
+     - 0.024%, 0.119%
+   * - mutants, top (all, control)
+     - 90.0% and 95%
+     - 90.0% and 85%
+
+The tile's figures are release 1.3's.
+
+Open items
+~~~~~~~~~~
+
+* The open items of release 1.3 below stand, the tile's area first.
+* At the top, sign-off draws another set of mutants from the patched RTL, and
+  six survive, three in the control draw: two hold the tiles' trunk gates
+  open, which the project's gate probe fails, one repeats a host's model
+  memory access and one enables the CORDIC's angle register outside its run.
+  The last two were not analysed, and none has a new test yet.
+* The scan test reaches the assertions' guard at the edge after test mode
+  only through the RTL's timing at the end of its fixed shift, and it runs
+  no functional edge after test mode beyond six quiet ones.
+* ``enable``'s second clear, set again before the load would have finished,
+  gives the same pointer in releases 1.3 and 1.4, so only the first clear
+  tells them apart.
+* ``ID`` does not tell release 1.4 from release 1.3.
+* The kit's extra DRC rules and the strict antenna deck were not run on
+  release 1.4's top.
+
+
 Release 1.3
 -----------
 

@@ -528,30 +528,36 @@ RTL freeze
 
 The RTL is frozen from commit c382ed4 on, after the first full pass took both
 levels to GDS and sign-off. From there on an RTL change needs a reason from a
-report, a review or a failing test, named in its commit, and a change asked
-for on a routed design is made by an ECO. Four changes followed. For release
-1.0 the model feeder's clock gate had been held open whenever any channel was
+report, a review or a failing test, named in its commit, and a change asked for
+on a routed design is made by an ECO. Four changes followed. For release 1.0
+the model feeder's clock gate had been held open whenever any channel was
 enabled, which put the two-channel power at 45.2% of full load on the derived
 floorplan (run "Layout and sign-off of the derived floorplan"). It now opens
 only for the feeder's accesses, and the shadow-loaded flags, which must see a
-tile take its words in any cycle, run on the ungated clock. For release 1.1
-the tile's registers that change on only some samples got clock gates of their
-own (see "Clocks, resets and test"), because they held a third of the tile's
-flop and clock-tree power at full load (run "Full-load power breakdown"). For
+tile take its words in any cycle, run on the ungated clock. For release 1.1 the
+tile's registers that change on only some samples got clock gates of their own
+(see "Clocks, resets and test"), because they held a third of the tile's flop
+and clock-tree power at full load (run "Full-load power breakdown"). For
 release 1.2 each of the tile's host registers got a write gate of its own in
 place of one gate for all of them, because the write merge in front of those
 registers held about 12,500 um2 of the tile's cells (run "Tile area
 breakdown"). Release 1.3 is a functional change, made as an ECO on release
-1.2's routed layouts: a start chip or secondary index past its code's last
-chip goes to 0 at the next code end (see "Code NCO" and "Code generators"),
-and the identification word carries a revision field, 2 in release 1.3 (design
-review DR-30). Everything else at the ports behaves as in release 1.2, cycle
-for cycle. The
-outline follows from that pass's areas: the tile at 58% of its placed, scanned
-and repaired cell area (361,040 um2), at most 623,000 um2, and the top's cells
-and SRAMs at 52% of what five tiles leave, in an L whose bounding box is at
-most 5,790,000 um2. Both bounds stand in the sign-off limits as goals, and the
-floorplan derives its sizes from them (Hollandite-OLT floorplan).
+1.2's routed layouts: a start chip or secondary index past its code's last chip
+goes to 0 at the next code end (see "Code NCO" and "Code generators"), and the
+identification word carries a revision field, 2 in release 1.3 (design review
+DR-30). Everything else at the ports behaves as in release 1.2, cycle for
+cycle. Release 1.4 repairs three faults of release 1.3 by a second ECO, on
+release 1.3's routed top: a load of the model feeder whose channel is disabled
+before it finishes is dropped (interface document, "Model memory"), the
+registers on the model memories' address, mask and data pins have no reset, so
+that a core reset leaves those pins steady in the macros' hold window, and the
+design's assertions are off in test mode. The tile's netlist and layout are
+release 1.3's, and the identification word is unchanged. The outline follows
+from that pass's areas: the tile at 58% of its placed, scanned and repaired
+cell area (361,040 um2), at most 623,000 um2, and the top's cells and SRAMs at
+52% of what five tiles leave, in an L whose bounding box is at most 5,790,000
+um2. Both bounds stand in the sign-off limits as goals, and the floorplan
+derives its sizes from them (Hollandite-OLT floorplan).
 
 Sample pipeline
 ---------------
