@@ -103,9 +103,10 @@ floorplan document.
   clock-gating share, and the check of the model memories' input registers
   on the patched top and on release 1.3's, which must fail. The first ECO's
   levels are judged by `make signoff` alone. From a clean checkout of commit
-  d818c10, with an empty home folder, it took 2,265 s while the release run
-  shared the machine (1,158 s at commit f218acd, with the first ECO's levels
-  in place of the second's).
+  9a349f8, with an empty home folder, it took 2,119 s on an idle machine,
+  over the 20-minute aim: the mutation checks of the second ECO's levels take
+  most of it (2,265 s at commit d818c10 beside the release run, 1,158 s at
+  commit f218acd with the first ECO's levels in place of the second's).
 - `make signoff` builds release 1.2's levels to GDS, runs the sign-off command
   on the tile and then on the top, and runs `make measure` (power, reset from
   X, scan shift, flat timing, utilization, the tile's placed area). It then
