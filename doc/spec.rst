@@ -484,9 +484,9 @@ writes one 26-word record per channel into the dump buffer. The record layout
 is in the interface document (Hollandite-OLT interface). A record is written
 only if the buffer has room for all 26 words when the record begins; otherwise
 it is dropped, whole, and ``DROP_COUNT`` counts it. The room is judged when the
-collector starts the record, at most 135 cycles after the epoch's tagged sample
-at the port, and words that the DMA takes before then count as room, except
-those taken in the last two cycles.
+collector starts the record, at most 97, 135 or 173 cycles after the epoch's
+tagged sample at the port with four, five or six tiles, and words that the DMA
+takes before then count as room, except those taken in the last two cycles.
 
 An epoch's work ends within 1,400 cycles, counted from the tagged sample at the
 sample port to the last word of that epoch's last record leaving the dump port
